@@ -150,6 +150,9 @@ clean:
 
 FORCE:
 
+# Later stages, hand-off views and the project's own checks
+include $(sort $(wildcard make/*.mk))
+
 # Generated sources: the bench's cases and the cosine ROM
 cases:
 	python3 model/gen_cases.py
