@@ -82,7 +82,8 @@
       "+test=hazards",
       "+test=sample",
       "+test=reset +seed=2",
-      "+test=crossing +seed=2"
+      "+test=crossing +seed=2",
+      "+test=state"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,9 @@ module trk_tb;
   localparam int CASES = 20;
   localparam int CONFIG_WORDS = 8;
   localparam int FIT_MIN = 6;
+  localparam int STATE_RECORDS = 8;
+  localparam int STATE_SLOW_RECORDS = 4;
+  localparam real STATE_SLOW_NS = 40.0;
   localparam int SLIDE_CASE = 16;
   localparam int SWEEP_EARLY_CASE = 17;
   localparam int SWEEP_LATE_CASE = 18;
@@ -196,11 +199,11 @@ module trk_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", core_period));
-    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    low = core_period - high;
     #0.5;
     #(1.5 + $urandom_range(0, 8000) / 1000.0);
     forever begin
+      high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+      low = core_period - high;
       core_clk = 1'b1;
       #(high);
       core_clk = 1'b0;
@@ -1637,6 +1640,32 @@ module trk_tb;
       reg_expect(ADDR_TAP_SPACING, 32'(k), 32'hFFFF_FFFF, "write after a fab reset");
     end
 
+    // fab reset during a state write, which keeps its command in the core for a few cycles
+    for (int k = 0; k < 12; k++) begin
+      ahb_result_t write_result;
+      previous = 32'h7000 + k;
+      reg_write(state_address(15, 3, 0), previous);
+      ahb_acquire();
+      fab_drive_point();
+      fork
+        ahb_single(1, state_address(15, 3, 0), 32'h8000 + k, value, write_result, 3'd2, 1);
+        begin
+          #(k * core_period + 0.3);
+          fab_reset_assert();
+        end
+      join
+      fab_reset_release();
+      ahb_single(0, state_address(15, 3, 0), 32'h0, value, result, 3'd2, 1);
+      ahb_release();
+      if (result != AHB_OKAY || value !== 32'h8000 + k && (value !== previous || write_result == AHB_OKAY))
+        fail($sformatf("state word read in the first cycle after a fab reset %0d core cycles into a state write: %s %08h",
+                       k, result_name(result), value));
+      repeat (10) @(posedge fab_clk);
+      reg_read(state_address(15, 3, 0), after);
+      if (after !== value)
+        fail($sformatf("state word moved from %08h to %08h after a fab reset", value, after));
+    end
+
     // both resets at once
     for (int k = 0; k < 20; k += 2) begin
       reg_write(ADDR_CHAN_EN, 32'h5000 + k);
@@ -1940,6 +1969,131 @@ module trk_tb;
     expect_iteration_count();
   endtask
 
+  // state reads meeting the engine
+
+  function automatic int fewest_records(logic [15:0] channels);
+    int fewest = 1 << 30;
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c] && received[c] < fewest)
+        fewest = received[c];
+    return fewest;
+  endfunction
+
+  // state of a case after a number of its records, the start state for none
+  function automatic logic [63:0] state_after(int number, int records, int word);
+    if (records == 0)
+      return case_state(number, word);
+    return expected_word(number, records - 1, word);
+  endfunction
+
+  // word of a state read while the channel made records first to last
+  function automatic bit state_word_between(int channel, int word, int first, int last, logic [63:0] value,
+                                            logic [63:0] mask);
+    int number = expect_case[channel][0];
+    if (word == 3)
+      return (value & mask) === ({32'h5EED_0000 + 32'(channel), 32'hC0DE_0000 + 32'(channel)} & mask);
+    for (int k = first; k <= last && k <= case_steps(number); k++)
+      if ((value & mask) === (state_after(number, k, word) & mask))
+        return 1;
+    return 0;
+  endfunction
+
+  int state_low_reads = 0;
+  int state_pairs = 0;
+
+  // Low-half reads of running channels go back to back, so that within a few iterations
+  // some meet an engine state read or write-back in the same cycle. Each word read must
+  // be the one the channel held before or after the iteration in progress.
+  task automatic read_running_states(logic [15:0] channels, int records);
+    int channel = 0;
+    int first = 0;
+    int words [8];
+    int first_record;
+    int last_record;
+    realtime start;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!channels[c])
+        continue;
+      reg_write(state_address(c, 3, 0), 32'hC0DE_0000 + c);
+      reg_write(state_address(c, 3, 1), 32'h5EED_0000 + c);
+      start_case(c);
+    end
+    send_case_windows(channels);
+    wait_link_idle();
+    reg_write(ADDR_CHAN_EN, 32'(channels));
+    set_run(1);
+
+    start = $realtime;
+    while (fewest_records(channels) < records) begin
+      if ($realtime - start > 1000000) begin
+        fail($sformatf("fewer than %0d records from each channel after 1 ms of state reads", records));
+        break;
+      end
+      do
+        channel = (channel + 1) % CHANNELS;
+      while (!channels[channel]);
+      first = (first + 1) % 4;
+      for (int i = 0; i < 7; i++) begin
+        words[i] = (first + i) % 4;
+        sequence_entry(i, 0, state_address(channel, words[i], 0), 32'h0);
+      end
+      words[7] = words[6];
+      sequence_entry(7, 0, state_address(channel, words[7], 1), 32'h0);
+
+      ahb_acquire();
+      repeat ($urandom_range(0, 2)) @(posedge fab_clk);
+      first_record = received[channel];
+      ahb_run(8);
+      last_record = received[channel];
+      ahb_release();
+
+      for (int i = 0; i < 8; i++) begin
+        if (sequence_result[i] != AHB_OKAY) begin
+          fail($sformatf("state read %0d of running channel %0d got %s", i, channel, result_name(sequence_result[i])));
+          continue;
+        end
+        if (i < 7) begin
+          state_low_reads++;
+          if (!state_word_between(channel, words[i], first_record, last_record + 1, {32'd0, sequence_rdata[i]},
+                                  64'h0000_0000_FFFF_FFFF))
+            fail($sformatf("state word %0d low half of running channel %0d read as %08h between records %0d and %0d",
+                           words[i], channel, sequence_rdata[i], first_record, last_record));
+        end else begin
+          state_pairs++;
+          if (!state_word_between(channel, words[i], first_record, last_record + 1,
+                                  {sequence_rdata[7], sequence_rdata[6]}, '1))
+            fail($sformatf("state word %0d of running channel %0d read as %016h between records %0d and %0d",
+                           words[i], channel, {sequence_rdata[7], sequence_rdata[6]}, first_record, last_record));
+        end
+      end
+    end
+
+    stop_engine();
+    wait_results_idle();
+    reg_write(ADDR_CHAN_EN, 32'hFFFF);
+    expect_final_states(channels);
+    expect_iteration_count();
+  endtask
+
+  // The second pass runs the core clock below the fabric clock. The fabric side then
+  // takes the result within a few core cycles of the acknowledge, so a read answered
+  // before the engine has released the macro can no longer be corrected by a later one.
+  task automatic test_state();
+    real period = core_period;
+
+    u_results.ready_percent = 100;
+    u_link.gap_percent = 0;
+    load_config(0);
+    load_table();
+    read_running_states(16'h000F, STATE_RECORDS);
+    core_period = STATE_SLOW_NS;
+    read_running_states(16'h00F0, STATE_SLOW_RECORDS);
+    core_period = period;
+    $display("state: %0d low-half reads and %0d whole words of running channels checked over %0d records",
+             state_low_reads, state_pairs, records_since_reset);
+  endtask
+
   // sample bus
 
   task automatic test_sample();
@@ -1997,6 +2151,7 @@ module trk_tb;
       "bist": test_bist();
       "hazards": test_hazards();
       "sample": test_sample();
+      "state": test_state();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
