@@ -22,17 +22,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The TopMetal1 pair pitch divides half the die width, so that a VDD strap lies on each
 # quarter point of the north and south edges, where the chip's straps drop in.
+# TopMetal1 carries no signals, so the grid's width is put there and Metal5 is kept narrow
+# for routing.
 set top_pitch [expr {round($die_width / 50.0 * 100) / 100.0}]
-set top_width 10.0
+set top_width 14.0
 set top_offset [expr {fmod($die_width / 4 - $core_x0, $top_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {15.0 15.0} -spacings {3.0 3.0} -core_offsets {3.0 3.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # Metal5 straps run midway between two cell rails. Over a rail they would block its via
 # stack to TopMetal1, and pdngen then reports the rail as an unconnected channel.
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 30.24 -spacing 13.12 -offset 13.23 -starts_with POWER -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 30.24 -spacing 13.92 -offset 13.23 -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset -starts_with POWER -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A full-width rail stack puts a Metal2 to Metal4 pad across the whole strap at every rail,
+# which closes those vertical tracks under the strap. Eight cuts leave about 3 um of pad
+# and cost about 0.1 point of drop at the workload's power.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid

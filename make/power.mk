@@ -1,0 +1,31 @@
+# Workload IR estimate and supply current density
+
+IR_DIR ?= build/signoff/trk_engine/ir
+CURRENT_ODB ?= $(IR_DIR)/../layout/final.odb
+ACTIVITY ?= build/signoff/trk_engine/activity/activity.tcl
+CURRENT_CHECK := $(OPENROAD_PYTHON) check/current_density.py
+
+.PHONY: check-current check-current-fails ir-workload
+
+# Sign-off's currents on every supply segment and via, at 1.25 times the workload's power
+check-current:
+	$(CURRENT_CHECK) --odb $(CURRENT_ODB) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+
+# A file with one Metal1 rail segment over its limit must fail, on the grid stage's database
+check-current-fails: $(OUT)/5_pdn.odb
+	@if $(CURRENT_CHECK) --odb $(OUT)/5_pdn.odb tests/cases/current_over_limit/VDD.current.csv \
+	    > $(OUT)/check_current_fails.log 2>&1; then \
+	  cat $(OUT)/check_current_fails.log; echo "current_density.py passed a segment over its limit"; exit 1; \
+	elif grep -q "^FAIL Metal1 " $(OUT)/check_current_fails.log; then \
+	  echo "current_density.py failed the segment over its limit, as it must"; \
+	else cat $(OUT)/check_current_fails.log; exit 1; fi
+
+# The IR estimate with the workload's activity from sign-off's gate-level run, kept
+# apart from the stage's own estimate
+ir-workload: $(OUT)/8_place_detail.odb
+	@test -r $(ACTIVITY) || { echo "no activity file $(ACTIVITY)"; exit 1; }
+	@mkdir -p $(OUT)/ir_workload
+	@ln -sf $(abspath $(OUT)/8_place_detail.odb) $(OUT)/ir_workload/8_place_detail.odb
+	OUT=$(OUT)/ir_workload ACTIVITY=$(abspath $(ACTIVITY)) $(OPENROAD) flow/ir_estimate.tcl \
+	  > $(OUT)/ir_workload/ir_estimate.log 2>&1 || { tail -30 $(OUT)/ir_workload/ir_estimate.log; exit 1; }
+	@cat $(OUT)/ir_workload/ir_estimate.txt
