@@ -131,10 +131,13 @@ if north_mx < south_r0 + bank_height + 2 * halo:
 middle_channel = band_high - band_low - shape_height - state_height
 if middle_channel < channel / 2:
     fail(f"the east column's middle band holds only {middle_channel:.1f} um between shape and state macros")
-if centre_width < 600:
-    fail(f"the centre between the columns is only {centre_width:.1f} um wide")
 
-columns = {0: x0, 1: x1 - bank_width}
+# Each column stands off its core edge by a routing channel, so that every capture
+# channel opens at both ends. Flush with the edge, the east column's channels opened
+# only to the centre, and the link data and the bank outputs overflowed their mouths.
+edge = plan["edge_channel"]
+centre_width -= 2 * edge
+columns = {0: x0 + edge, 1: x1 - bank_width - edge}
 bank_rows = {0: (south_mx, "MX"), 1: (south_r0, "R0"), 2: (north_mx, "MX"), 3: (north_r0, "R0")}
 placements = []
 for (half, pair), inst in banks.items():
@@ -143,9 +146,11 @@ for (half, pair), inst in banks.items():
 
 # Shape macros at the centre-facing side of their column, pins up into the band.
 # The state macro tops the east band with its pins down, across a channel from lane 1's.
-placements.append((shapes[0], x0 + bank_width - shape_width, band_low, "MX"))
-placements.append((shapes[1], x1 - bank_width, band_low, "MX"))
-placements.append((states[0], x1 - bank_width, band_high - state_height, "R0"))
+if centre_width < 600:
+    fail(f"the centre between the columns is only {centre_width:.1f} um wide")
+placements.append((shapes[0], columns[0] + bank_width - shape_width, band_low, "MX"))
+placements.append((shapes[1], columns[1], band_low, "MX"))
+placements.append((states[0], columns[1], band_high - state_height, "R0"))
 
 # Each macro edge that faces cell rows sits mid-row, halo included. A rail within a few
 # tenths of a micron of a halo loses its via stacks to the halo, and pdngen then feeds
@@ -189,7 +194,7 @@ def crossed(net, low, high):
 def settle(inst, y, orient, direction):
     height = size(inst)[1]
     bands = supply_bands(inst, orient)
-    for step in range(800):
+    for step in range(round(strap_pitch * 100) + 1):
         shifted = round(y + direction * step * 0.01, 2)
         low_clear = shifted <= y0 + 0.001 or rail_clear(shifted - halo)
         high_clear = rail_clear(shifted + height + halo)
@@ -202,7 +207,8 @@ def settle(inst, y, orient, direction):
 settled = []
 for inst, x, y, orient in placements:
     height = size(inst)[1]
-    direction = -1 if y + height + halo > y1 - strip - 0.001 else 1
+    # Macros that top their band settle downwards, away from the macro or strip above
+    direction = -1 if y + height + halo > band_high - 0.001 else 1
     settled.append((inst, x, settle(inst, y, orient, direction), orient))
 placements = settled
 
@@ -225,10 +231,15 @@ design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 mouth = plan["channel_mouth"]
 mouths = []
 for low, high in [(south_mx + bank_height, south_r0), (north_mx + bank_height, north_r0)]:
-    mouths.append((x0 + bank_width - mouth, low + halo, x0 + bank_width, high - halo))
-    mouths.append((x1 - bank_width, low + halo, x1 - bank_width + mouth, high - halo))
-mouths.append((x1 - bank_width, band_low + shape_height + halo, x1 - bank_width + mouth,
+    for column in columns.values():
+        mouths.append((column - halo, low + halo, column + mouth, high - halo))
+        mouths.append((column + bank_width - mouth, low + halo, column + bank_width + halo, high - halo))
+mouths.append((columns[1], band_low + shape_height + halo, columns[1] + mouth,
                band_high - state_height - halo))
+# The edge channels beside the bank pairs are kept for routing
+for low, high in [(south_mx, south_r0 + bank_height), (north_mx, north_r0 + bank_height)]:
+    mouths.append((x0, low, columns[0] - halo, high))
+    mouths.append((columns[1] + bank_width + halo, low, x1, high))
 for x_low, y_low, x_high, y_high in mouths:
     blockage = odb.dbBlockage_create(block, to_dbu(x_low), to_dbu(y_low), to_dbu(x_high), to_dbu(y_high))
     blockage.setSoft()

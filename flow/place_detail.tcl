@@ -17,6 +17,51 @@ estimate_parasitics -placement
 repair_design -max_wire_length 400
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Core reset tree
+# The core reset arrives 40% into the cycle and must reach about 9,300 flops across the
+# die in what is left. repair_design builds its fanout tree of small buffers, so every
+# buffer on the tree is made a buf_8.
+set reset_buffers {}
+set queue [list [[ord::get_db_block] findNet core_rst_n]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+    lappend reset_buffers [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+    }
+  }
+}
+foreach name $reset_buffers {
+  replace_cell [get_cells $name] [get_lib_cells */sg13g2_buf_8]
+}
+puts "core reset tree: [llength $reset_buffers] buffers made sg13g2_buf_8"
+
+detailed_placement
+
+# Setup repair at the slow corner, ideal clocks. The margin stands in for the clock
+# tree's skew and the extracted wires, which are not known yet.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
+
+# Rebuffer chains
+# repair_timing strings dozens of buf_1 rebuffer cells along side paths that it then
+# fails to mend (50 in a row on the accumulator's weighted sums, 1.7 ns). They are taken
+# out again, and repair_design rebuffers the long wires that they had split.
+set rebuffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {rebuffer*} [$inst getName]]} { lappend rebuffers [$inst getName] }
+}
+puts "rebuffer cells removed: [llength $rebuffers]"
+if {[llength $rebuffers]} {
+  remove_buffers {*}$rebuffers
+  estimate_parasitics -placement
+  repair_design -max_wire_length 400
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,7 +25,7 @@ check_constraints $out/6_check_setup.txt 0
 
 # Density 0.7 leaves the routability mode room to inflate cells, which need 0.54 of
 # the free area.
-global_placement -density 0.7 -routability_driven -pad_left 1 -pad_right 1
+global_placement -density 0.7 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_design_area

@@ -238,14 +238,30 @@ def drive_output(bterm, net):
         connect(sink, net)
 
 
+def has_reset(inst):
+    net = inst.findITerm("RESET_B").getNet()
+    driver = driver_of(net) if net is not None else None
+    return driver is not None and not driver.getInst().getMaster().getName().startswith("sg13g2_tie")
+
+
+def reset_last(chain):
+    """Move the unit nearest the end whose last flop has a reset to the end of the chain."""
+    for position in range(len(chain) - 1, -1, -1):
+        if has_reset(chain[position][-1]):
+            return chain[:position] + chain[position + 1:] + [chain[position]]
+    fail("a chain holds no flop with a reset")
+
+
 report = []
 for domain, numbers in scan["chains"].items():
     units = [[inst] + ([follower[inst.getName()]] if inst.getName() in follower else [])
              for inst in flops.get(domain, []) if inst.getName() not in second_stages]
     box = pins[("scan_in", numbers[0])].getBBox()
     origin = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+    # Each chain ends on a flop with a reset, so that scan_out is known once the
+    # domain's reset has acted.
     for number, chain in zip(numbers, order(units, origin, len(numbers))):
-        cells = [inst for unit in chain for inst in unit]
+        cells = [inst for unit in reset_last(chain) for inst in unit]
         previous = buffered_input(pins[("scan_in", number)])
         length = 0.0
         last_place = origin

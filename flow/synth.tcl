@@ -26,10 +26,15 @@ read_slang {*}$slang_args {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $top
 
-# Keep the top-level units apart so that each is counted and none is merged into
-# another. The memory wrappers stay apart too, so that the A_BIST_EN register beside
-# each macro is not folded into its equals in the other wrappers.
+# The top-level units, the phase generator and the accumulator are synthesized apart, so
+# that each is counted and none is merged into another (flat synthesis folds equal
+# registers across the memory wrappers). ABC maps each netlist that it is given against
+# that netlist's longest path wherever the delay target can't be met, so inside the
+# whole engine the phase generator's 65-bit add and the accumulator's weighting came
+# out as ripple carries. Taking these two apart costs about 5,000 cells, and all four
+# engine units 33,000, over the size limit.
 set kept [tee -q -s result.string select -list-mod $top/c:* %M]
+lappend kept {*}[tee -q -s result.string select -list-mod phase_gen* normal_acc*]
 foreach macro [dict get $design macros] {
   lappend kept {*}[tee -q -s result.string select -list-mod t:$macro %m]
 }
@@ -60,9 +65,16 @@ puts $constr "set_driving_cell sg13g2_buf_4"
 puts $constr "set_load 10.0"
 close $constr
 
-# ABC maps for delay at the core period. Its own buffering is left out because on IHP
-# it about doubles the cell count, and the placed netlist is buffered by repair_design.
-abc -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib {*}$dont_use_args -D $core_period_ps \
+# ABC maps for delay against 60% of the core period, since it counts no clock-to-output,
+# wire, fanout buffer, uncertainty or setup time. Yosys sources a script file as it
+# stands, so the target is written into a copy. Its own buffering is left out because
+# on IHP it about doubles the cell count, and the placed netlist is buffered by repair_design.
+set abc_target_ps [expr {round($core_period_ps * 0.6)}]
+set script [string map [list "{D}" "-D $abc_target_ps"] [read [open $::env(FLOW_DIR)/abc.script]]]
+set script_file [open [file join $out abc.script] w]
+puts -nonewline $script_file $script
+close $script_file
+abc -script [file join $out abc.script] -liberty $cell_lib {*}$dont_use_args \
   -constr [file join $out abc.constr]
 splitnets
 opt_clean -purge

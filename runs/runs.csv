@@ -12,3 +12,9 @@ rtl_early,early,,,,,,1347243
 ir_estimate,place_detail,,,,,,1347243
 rtl_landing_targets,place_detail,-5.721,-2891.908,-0.683,,,1454086
 rtl_pipelined_place,place_detail,-3.873,-3319.376,-0.680,,,1453483
+place_timing_repair,place_detail,-2.236,-1683.395,-0.677,,,1462310
+place_reset_tree,place_detail,-1.698,-41.402,-0.678,,,1507440
+place_phase_gen_apart,place_detail,-0.639,-6.668,-0.677,,,1531390
+cts_trial_run3,cts,-1.238,-38.821,-0.015,,,
+grt_trial_run3,global_route,-2.231,-344.722,0.105,0,,
+place_units_apart,place_detail,-0.537,-23.006,-0.678,,,1537664

@@ -1,0 +1,115 @@
+# Global routing of trk_engine
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/backend.tcl
+set route [settings route]
+set routing [settings routing $::env(FLOW_DIR)/floorplan.toml]
+
+read_db $out/9_cts.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tracks
+# The floorplan makes them on the cells' grid, 0.48 um across and 0.42 um up on Metal1
+# to Metal5. The kit's own tracks miss that grid and slow routing.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$grid eq "NULL"} { error "$layer has no tracks" }
+  set x_pitch [expr {[lindex [$grid getGridPatternX 0] 2] / double($dbu)}]
+  set y_pitch [expr {[lindex [$grid getGridPatternY 0] 2] / double($dbu)}]
+  if {$x_pitch != 0.48 || $y_pitch != 0.42} { error "$layer tracks at $x_pitch x $y_pitch um" }
+}
+
+# Macro antenna cells
+# The SRAM abstracts carry no antenna areas, so check_antennas never sees a net that
+# crosses a macro edge. Each macro input and each gate that a macro drives gets an
+# antenna cell beside it.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+proc add_diode {net x y} {
+  global block diode count
+  set inst [odb::dbInst_create $block $diode antenna_macro_$count]
+  incr count
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "macro antenna cells: $count"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Layers
+set_routing_layers -signal [join [dict get $routing signal_layers] -] -clock [join [dict get $routing signal_layers] -]
+dict for {layer adjustment} [dict get $route adjustments] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Without -allow_congestion the router stops on any overflow left, so that no congested
+# database goes on to detailed routing. 10_congestion.rpt then shows where.
+global_route -congestion_report_file $out/10_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_slack $out/10_route_global_early_timing.txt global_route
+
+# Repair on the global routes
+# Only misses are repaired, since each round reroutes the nets that it touches. Hold
+# is repaired in capture and in shift, as after the tree.
+set setup_miss [expr {[dict get $route setup_repair] && min([worst_slack -corner slow -max], [worst_slack -corner fast -max]) < 0}]
+set hold_miss [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min]) < 0}]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+write_slack $out/10_route_global_early_shift_timing.txt shift
+set hold_miss [expr {$hold_miss || min([worst_slack -corner slow -min], [worst_slack -corner fast -min]) < 0}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Slew and capacitance are repaired in every case: the macro antenna cells and the
+# routed wires took some macro inputs to 1.1 ns against their 0.6 ns limit.
+global_route -start_incremental
+repair_design -max_wire_length 400
+if {$setup_miss || $hold_miss} {
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin [dict get $route setup_margin_ns] \
+      -repair_tns [dict get $route repair_tns_pct] -max_utilization [dict get $route max_utilization_pct]
+  }
+  repair_timing -hold -hold_margin [dict get $route hold_margin_ns] -setup_margin 0.0 \
+    -max_utilization [dict get $route max_utilization_pct]
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin [dict get $route hold_margin_ns] -setup_margin 0.0 \
+    -max_utilization [dict get $route max_utilization_pct]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/10_congestion_repair.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations [dict get $route antenna_iterations] \
+  -ratio_margin [dict get $route antenna_margin_pct]
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+write_slack $out/10_route_global_timing.txt global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/10_route_global_electrical.txt
+report_design_area
+
+write_guides $out/10_route_global.guide
+write_db $out/10_route_global.odb

@@ -1,0 +1,87 @@
+BACKEND_SETTINGS := flow/backend.toml
+# Clock tree, routing, GDS, hand-off views and the clock check
+
+.PHONY: cts route_global route_detail final gds views check-clock check-clock-fails
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+BACKEND_TCL := flow/kit.tcl flow/backend.tcl
+MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/crossings.sdc
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift bist
+VIEWS := $(OUT)/views
+# Stages run on the first THREADS cores, each for at most STAGE_TIMEOUT
+BACKEND_PIN := taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
+STAGE_TIMEOUT ?= 4h
+BACKEND_OPENROAD := timeout $(STAGE_TIMEOUT) $(BACKEND_PIN) $(OPENROAD)
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Clock trees and repair at both corners
+$(OUT)/9_cts.key: $(OUT)/8_place_detail.odb flow/cts.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) FORCE
+	$(key)
+$(OUT)/9_cts.odb: $(OUT)/9_cts.key
+	$(call run,$(BACKEND_OPENROAD) flow/cts.tcl,9_cts)
+cts: $(OUT)/9_cts.odb
+
+# Global routing, macro antenna cells and antenna repair
+$(OUT)/10_route_global.key: $(OUT)/9_cts.odb flow/route_global.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(SETTINGS) FORCE
+	$(key)
+$(OUT)/10_route_global.odb: $(OUT)/10_route_global.key
+	$(call run,$(BACKEND_OPENROAD) flow/route_global.tcl,10_route_global)
+route_global: $(OUT)/10_route_global.odb
+
+# Detailed routing
+$(OUT)/11_route_detail.key: $(OUT)/10_route_global.odb flow/route_detail.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) FORCE
+	$(key)
+$(OUT)/11_route_detail.odb: $(OUT)/11_route_detail.key
+	$(call run,$(BACKEND_OPENROAD) flow/route_detail.tcl,11_route_detail)
+route_detail: $(OUT)/11_route_detail.odb
+
+# Fill, final database, DEF and netlist
+$(OUT)/final.key: $(OUT)/11_route_detail.odb flow/finish.tcl flow/kit.tcl FORCE
+	$(key)
+$(OUT)/final.odb: $(OUT)/final.key
+	$(call run,$(BACKEND_OPENROAD) flow/finish.tcl,final)
+final: $(OUT)/final.odb
+
+# Stream-out
+$(OUT)/final.gds.key: $(OUT)/final.odb flow/gds.py $(DESIGN_JSON) FORCE
+	$(key)
+$(OUT)/final.gds: $(OUT)/final.gds.key
+	$(call run,timeout $(STAGE_TIMEOUT) $(BACKEND_PIN) klayout -zz -r flow/gds.py,gds)
+gds: $(OUT)/final.gds
+
+# Hand-off views: parasitics, timing model and abstract per corner, constraints per mode
+.PRECIOUS: $(OUT)/views_%.key $(OUT)/sdc_%.key
+$(OUT)/views_%.key: $(OUT)/final.odb flow/views.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) FORCE
+	$(key)
+$(VIEWS)/$(TOP)_%.spef: $(OUT)/views_%.key
+	$(call run,CORNER=$* $(BACKEND_OPENROAD) flow/views.tcl,views_$*)
+$(OUT)/sdc_%.key: $(VIEWS)/$(TOP)_slow.spef flow/views_sdc.tcl flow/kit.tcl $(MODE_SDC) FORCE
+	$(key)
+$(VIEWS)/$(TOP)_%.sdc: $(OUT)/sdc_%.key
+	$(call run,MODE=$* $(BACKEND_OPENROAD) flow/views_sdc.tcl,views_sdc_$*)
+$(VIEWS)/$(TOP).v: $(OUT)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/final.v $@
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(VIEWS)/$(TOP).v $(OUT)/final.gds
+
+# Clock utilization, insertion delay, skew and macro lead, per mode and corner
+CLOCK_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(OUT)/clock/$(mode)_$(corner).txt))
+$(OUT)/clock/%.txt: $(OUT)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+    flow/clock_report.tcl $(BACKEND_TCL) $(MODE_SDC) $(BACKEND_SETTINGS)
+	@mkdir -p $(dir $@)
+	$(call run,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CLOCK_SETTINGS=$(BACKEND_SETTINGS) \
+	  $(BACKEND_OPENROAD) flow/clock_report.tcl,clock/$*)
+check-clock: $(CLOCK_REPORTS)
+	@cat $(CLOCK_REPORTS)
+
+# The same report against a settings file with an impossible skew bound must fail
+check-clock-fails: $(OUT)/final.odb $(VIEWS)/$(TOP)_slow.spef
+	@mkdir -p $(OUT)/clock_fails
+	@if MODE=func CORNER=slow CLOCK_SETTINGS=tests/cases/clock_impossible.toml CLOCK_OUT=$(OUT)/clock_fails \
+	    $(BACKEND_OPENROAD) flow/clock_report.tcl > $(OUT)/clock_fails/check.log 2>&1; then \
+	  echo "clock_report passed an impossible skew bound"; exit 1; \
+	elif grep -q "^FAIL skew" $(OUT)/clock_fails/check.log; then \
+	  echo "clock_report failed the impossible skew bound, as it must"; \
+	else tail -30 $(OUT)/clock_fails/check.log; exit 1; fi
