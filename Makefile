@@ -136,14 +136,15 @@ early: $(CHECK_ODB)
 # placement, the floorplan check the legalized one, since cells that global placement
 # leaves in a halo are moved out only by detailed placement.
 ci-function:
-	signoff run signoff/trk_engine.toml -j $(THREADS) -D design=$(DESIGN_JSON) --only lock,design,bench,mutants \
+	signoff run signoff/trk_engine.toml -j $(THREADS) -D design=$(DESIGN_JSON) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/trk_engine.function
 ci-place: $(OUT)/7_scan_stitch.odb
 ci-early:
 	$(MAKE) early CHECK_ODB=$(OUT)/7_scan_stitch.odb
 ci-floorplan: check-floorplan
 ci-floorplan-selftest: check-floorplan-fails
-ci: ci-function ci-place ci-early ci-floorplan ci-floorplan-selftest
+ci-check-selftests: check-tm2-fails check-current-fails
+ci: ci-function ci-place ci-early ci-floorplan ci-floorplan-selftest ci-check-selftests
 
 clean:
 	rm -rf $(OUT)
@@ -152,6 +153,22 @@ FORCE:
 
 # Later stages, hand-off views and the project's own checks
 include $(sort $(wildcard make/*.mk))
+
+# Sign-off of the layout: every check of the signoff command, then the project's own
+# checks and their failure cases. Every step runs, and the target fails if any failed.
+SIGNOFF_FULL := build/signoff/trk_engine
+OWN_CHECKS := check-floorplan check-clock check-scan check-reset-x check-reset-x-rtl check-tm2 check-current
+OWN_SELFTESTS := check-floorplan-fails check-clock-fails checks-fails check-current-fails
+.PHONY: signoff
+signoff: $(OUT)/final.gds views
+	@failed=""; \
+	signoff run signoff/trk_engine.toml -j $(THREADS) -D design=$(DESIGN_JSON) -D out=$(OUT) \
+	  --out $(SIGNOFF_FULL) || failed="$$failed signoff"; \
+	for target in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(OUT)/final.odb || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Generated sources: the bench's cases and the cosine ROM
 cases:

@@ -68,8 +68,10 @@ test or run that covers it. Bench runs are named by their plusargs
      - medium
      - Macro clock pins about 0.8 ns early on a branch of their own; hold
        repair for the rest.
-     - placed and routed hold at both corners; clock arrival report (not
-       run yet, after the clock tree stage)
+     - hold at both corners after the tree (``flow/cts.tcl``, whose
+       ``9_cts_macro_clock.txt`` gives each macro's lead, 0.48 to 0.84 ns on
+       the first tree); the clock check ``make check-clock`` holds the lead
+       to 0.6 to 1.0 ns on the final layout (not run yet on a routed design)
    * - R7
      - 97 scan flops and their clock buffers do not fit within 50 um of the
        sample pins.
@@ -92,14 +94,15 @@ test or run that covers it. Bench runs are named by their plusargs
    * - R10
      - The centre width used the whole die width.
      - low
-     - Centre derived from the die by the floorplan script (1,247 um at the
-       present die).
+     - Centre derived from the die by the floorplan script (1,140 um at the
+       present die, with the 60 um edge channels).
      - floorplan script
    * - R11
      - Two 32-bit reads of a state word can straddle a write-back.
      - low
      - The low-half read latches the high half.
-     - ``test=ahb`` (reading a running channel's state)
+     - ``test=ahb`` (reading a running channel's state), ``test=state``
+       (back-to-back reads of running channels, also with ``core_clk`` at 40 ns)
    * - S1
      - The state's phase is never moved forward when the window slides, so a
        converged channel is a quarter cycle wrong after one epoch at 250 Hz;

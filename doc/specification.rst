@@ -208,8 +208,24 @@ The die is sized from the first synthesis. With the standard cells after
 scan replacement (area ``S``) and the macros (1.350 mm2) at 52% of the core,
 the core is ``(S + 1.350) / 0.52`` mm2, with the long side east-west at 1.6:1.
 For the planned ``S`` of 0.65 mm2 this is 3.85 mm2, about 2,480 x 1,550 um of
-core. The outline is frozen at RTL freeze; the figures that the first
-synthesis gave are in the README.
+core.
+
+The synthesized engine is much larger than planned. At RTL freeze the
+netlist had 83,233 cells, and after scan replacement ``S`` is 1.280 mm2, so
+the outline is frozen at these figures:
+
+=============================  =====================================
+die                            2,952.48 x 1,844.64 um (5.446 mm2), aspect 1.6006
+core                           (40.32, 41.58) to (2,912.16, 1,803.06) um,
+                               2,871.84 x 1,761.48 um (5.059 mm2)
+die edge to core edge          40.32 um east and west, 41.58 um north and south
+starting utilization           52.0% (1.280 mm2 of cells after scan
+                               replacement and 1.350 mm2 of macros)
+=============================  =====================================
+
+The flow still derives the die from the netlist, and sign-off holds it to
+this outline (``die_width_um`` and ``die_height_um`` goals in
+signoff/trk_engine.toml), so a later netlist that moves the die fails there.
 
 .. code-block:: text
 
@@ -239,12 +255,15 @@ synthesis gave are in the README.
   up and an R0 macro with its pins down on either side of a 100 um capture
   channel, one pair at the south edge and one under the north strip. A
   channel holds the capture registers, read muxes, write staging, BIST
-  compare and hold buffers of its two macros.
+  compare and hold buffers of its two macros. Each column stands 60 um off
+  its core edge, so that every capture channel opens at both ends. With the
+  columns flush against the edges, the east column's channels opened only
+  towards the centre, and global routing overflowed at their mouths.
 * Between the pairs of each column sits one lane's shape macro, on the side
   facing the centre; the east one also has the state macro, and the link
   receiver at the east edge.
-* The centre is the die width less two columns of 784.48 um plus their
-  halos (1,247 um at the present die), and holds the engine: lane 0 on its west half and
+* The centre is the die width less two columns of 784.48 um, their halos
+  and edge channels (1,140 um at the present die), and holds the engine: lane 0 on its west half and
   lane 1 on its east half, level with their shape macros, the accumulator
   between them, and the phase generator, scheduler and solver above. The test
   pins and ``core_clk`` enter at the south centre.
@@ -279,6 +298,13 @@ every strap and via is held to 70% of the technology LEF's limit at 1.25
 times the power, that is 56% at the workload's power. The grid is sized with
 ``analyze_power_grid`` on the floorplan before placement.
 
+The workload's own activity (sign-off's gate-level run of ``test=workload``)
+gives about 40 mW on the placed design, so the grid puts its width on
+TopMetal1 (14 um straps) and keeps the Metal5 straps at 1.2 um for routing,
+and each rail's via stack to TopMetal1 has eight columns of cuts rather than
+the strap's full width. The estimated drop is 0.76% on ``VDD`` and 0.83% on
+``VSS`` (runs/power_grid.rst).
+
 Clock tree and scan
 -------------------
 
@@ -289,4 +315,14 @@ explicit in the RTL, one per unit enable, and ``scan_en`` drives their test
 enable. Full scan uses chains by clock domain, with no lockup latches: eight
 on ``core_clk``, one on ``fab_clk`` and one on ``smp_clk``, stitched by
 location after global placement. No chain ends on a synchronizer's first
-stage.
+stage, and every chain ends on a flop with a reset, so that ``scan_out`` is
+known once the domain's reset has acted.
+
+RTL freeze
+----------
+
+The RTL is frozen. It is the RTL that passes the twelve bench runs, with
+99.85% of its lines and 99.69% of its branches covered and every drawn
+mutant caught (runs/bench_state.rst), and whose netlist sets the outline
+above. A later change to it needs a reason from a report, a review finding
+or a failing test, recorded in runs/.

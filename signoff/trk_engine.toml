@@ -3,11 +3,12 @@ design = "$design"
 
 [vars]
 design = "design.json"
+out = "build/trk_engine"
 
 [files]
-synth = "build/trk_engine/1_synth.v"
-odb = "build/trk_engine/final.odb"
-gds = "build/trk_engine/final.gds"
+synth = "$out/1_synth.v"
+odb = "$out/final.odb"
+gds = "$out/final.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +43,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Outline frozen at RTL freeze (doc/specification.rst, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 2952.47
+max = 2952.49
+
+[[goal]]
+figure = "die_height_um"
+min = 1844.63
+max = 1844.65
