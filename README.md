@@ -72,7 +72,9 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   check, every mode, both corners) and then the project's own checks and their
   failure cases, and fails if any step failed.
 * `make cases` and `make trig-rom` regenerate the generated files.
-* The test command is `bash .ci/run`, which runs the landing checks: the generated
+* The test command is `bash .ci/run` (78 minutes in a clean clone of commit be7fffe on a
+  busy machine, most of it the bench, mutants and coverage and the placement
+  stage's timing repair), which runs the landing checks: the generated
   files against their generators, `signoff run --only lock,design,bench,mutants,coverage`,
   the flow through global placement and scan stitching, `signoff run --early` on
   that database, the floorplan and scan check, and the floorplan, TopMetal2 and
