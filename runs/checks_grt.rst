@@ -25,3 +25,16 @@ reset (scan_stitch.py now ends each chain on a flop with one). The sample bus's 
 outputs stay unknown until data arrives, as the specification allows. All ten chains
 shift through their 85 to 1,127 flops with the hold buffers in place. Neither check
 has run on the final netlist yet.
+
+Gate simulation of the frozen netlist
+-------------------------------------
+
+``signoff run signoff/trk_engine.toml --only gatesim -j 4`` on the synthesized netlist
+of run 4 (the frozen RTL and synthesis)::
+
+   OPEN  gatesim      12 of 13 items passed, 652 s
+           error final/build: files.odb: there is no file build/trk_engine/final.odb
+
+Every one of the twelve bench runs passes on the synthesized netlist from three random
+starts and from all ones. The item that fails is the final netlist's, which does not
+exist yet; ``test=bist`` on the final netlist is still to be run.
