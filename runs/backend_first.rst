@@ -91,3 +91,14 @@ Setup reads worse on the global routes (-1.58 ns) than after the tree (-0.69 ns)
 the closing notes of the sign-off tool lead one to expect. 25 macro input pins were
 still over their slew limit after the stage (up to 0.74 ns against 0.38 ns on a
 bank's BIST address), since antenna repair adds its diodes after repair_design.
+
+Detailed routing of the run 4 database (``make THREADS=8 route_detail``) converged::
+
+   [INFO DRT-0199]   Number of violations = 38349.    (iteration 0, 17 minutes)
+   [INFO DRT-0199]   Number of violations = 9754.     (iteration 1)
+   Completing 100% with 0 violations.                 (iteration 3, 11:55, 69 minutes in)
+   [INFO ANT-0002] Found 24 net violations.
+
+The 24 antenna violations went into the stage's repair rounds (repair_antennas and
+another detailed_route each), which were still running when this record was written,
+so the routed database, fill, GDS and the full sign-off run are not done yet.

@@ -20,3 +20,4 @@ grt_trial_run3,global_route,-2.231,-344.722,0.105,0,,
 place_units_apart,place_detail,-0.537,-23.006,-0.678,,,1537664
 cts_run4,cts,-0.687,-57.886,-0.131,,,
 grt_run4,global_route,-1.582,-348.069,-0.042,0,,
+drt_run4,route_detail (antenna repair running),,,,0,0,1537664

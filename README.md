@@ -10,9 +10,10 @@ valid/ready stream; an AHB-Lite slave loads tables and states and runs the memor
 The block holds 11 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen and the die outline with it
-(doc/specification.rst). The design is placed on its floorplan; the clock tree,
-global routing and a first detailed route run, but no routed database has reached
-GDS and the full sign-off run has not been made.
+(doc/specification.rst). The design is placed on its floorplan, its clock tree is
+built and it routes with no global overflow and no detailed-routing marker, but the
+antenna repair of the routed database had not finished, so no GDS exists yet and
+the full sign-off run has not been made.
 
 ![Placed trk_engine](runs/place_detail.png)
 
@@ -30,9 +31,10 @@ GDS and the full sign-off run has not been made.
 | Die aspect, long side east-west | 1.59 to 1.61 | 1.6006 (2,952.48 x 1,844.64 um) | run 4 |
 | Starting utilization | 52% | 52.0% | run 4 |
 | Setup, func, slow corner, placed | WNS no worse than -0.43 ns | -0.54 ns (TNS -23.0 ns, ideal clocks) | run 4 |
-| Setup, func, slow corner, after the tree | WNS >= 0 | -1.24 ns (run 3 database) | runs/backend_first.rst |
-| Hold after the tree, both corners, capture and shift | WNS >= 0 | -0.015 ns slow, +0.002 ns fast (run 3) | runs/backend_first.rst |
-| Global routing overflow | 0 | 0 (run 3 database) | runs/backend_first.rst |
+| Setup, func, slow corner, after the tree | WNS >= 0 | -0.69 ns, TNS -58 ns (run 4); -1.58 ns on global-route estimates | runs/backend_first.rst |
+| Hold, both corners, capture and shift | WNS >= 0 | shift +0.076 / +0.050 ns after the tree; capture -0.042 / +0.015 ns on the global routes (run 4) | runs/backend_first.rst |
+| Global routing overflow | 0 | 0 (run 3 and run 4 databases) | runs/backend_first.rst |
+| Detailed routing markers | 0 | 0 after three iterations, 24 antenna violations in repair (run 4) | runs/backend_first.rst |
 | Workload power | | about 40 mW (estimate, placed, no tree) | runs/power_grid.rst |
 | Static IR drop at the workload's power | 1.6% per rail | 0.76% / 0.83% (estimate) | runs/power_grid.rst |
 | Current density at 1.25 x workload power | 70% of the LEF limit | 28.4% worst (estimate) | runs/power_grid.rst |
@@ -106,12 +108,12 @@ Open, all listed in `signoff/pending`:
 
 * Setup. Placement leaves -0.54 ns in the solver's exponent search and the lanes'
   products (runs/place_synthesis_units.rst), against -0.43 ns aimed for at this
-  stage, and the tree costs about 0.6 ns more, mostly the 1 ns spread between
-  registers behind the units' clock gates and those on the trunk
-  (runs/backend_first.rst). Setup repair after the tree is switched off until fewer
+  stage, and -0.69 ns after the tree (-1.58 ns on global-route estimates). The
+  trees spread the core registers by about 1 ns between those behind the units'
+  clock gates and those on the trunk (runs/backend_first.rst). Setup repair after the tree is switched off until fewer
   paths miss, since at two corners it makes no progress on this design.
-* Detailed routing, fill, GDS, the hand-off views and the full sign-off run have not
-  been completed on any database, so DRC, LVS, antennas, routed timing, sign-off power
+* Detailed routing reached no markers, but its antenna rounds, fill, GDS, the
+  hand-off views and the full sign-off run have not been completed on any database, so DRC, LVS, antennas, routed timing, sign-off power
   and IR, gate simulation on the final netlist (the BIST run included) and the
   project's checks on the final layout are not run.
 * Power and IR are estimates on a placed database without the tree (runs/power_grid.rst).
