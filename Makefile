@@ -79,7 +79,7 @@ $(OUT)/5_pdn.odb: $(OUT)/5_pdn.key
 pdn: $(OUT)/5_pdn.odb
 
 # Global placement
-$(OUT)/6_place_global.key: $(OUT)/5_pdn.odb flow/place_global.tcl flow/kit.tcl $(SDC) FORCE
+$(OUT)/6_place_global.key: $(OUT)/5_pdn.odb flow/place_global.tcl flow/kit.tcl flow/backend.tcl flow/backend.toml $(SDC) FORCE
 	$(key)
 $(OUT)/6_place_global.odb: $(OUT)/6_place_global.key
 	$(call run,$(OPENROAD) flow/place_global.tcl,6_place_global)
@@ -99,7 +99,7 @@ $(OUT)/7_legal.odb: $(OUT)/7_legal.key
 	$(call run,$(OPENROAD) flow/legalize.tcl,7_legal)
 
 # Electrical repair, detailed placement and placed timing
-$(OUT)/8_place_detail.key: $(OUT)/7_scan_stitch.odb flow/place_detail.tcl flow/kit.tcl flow/backend.tcl $(SDC) FORCE
+$(OUT)/8_place_detail.key: $(OUT)/7_scan_stitch.odb flow/place_detail.tcl flow/kit.tcl flow/backend.tcl flow/backend.toml $(SDC) FORCE
 	$(key)
 $(OUT)/8_place_detail.odb: $(OUT)/8_place_detail.key
 	$(call run,$(OPENROAD) flow/place_detail.tcl,8_place_detail)

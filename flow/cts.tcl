@@ -2,11 +2,12 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/backend.tcl
 set clock [settings clock]
+set repair [settings repair]
 
 read_db $out/8_place_detail.odb
 read_corners
 read_constraints constraints/func.sdc
-set_wire_parasitics
+set_wire_parasitics {slow fast}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
@@ -211,7 +212,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Slew and capacitance
 # Hold buffers in front of the macros left some bank inputs over their 0.6 ns slew limit.
-repair_design -max_wire_length 400
+repair_design -max_wire_length 400 -slew_margin [dict get $repair slew_margin_pct] \
+  -cap_margin [dict get $repair cap_margin_pct]
 
 detailed_placement
 optimize_mirroring

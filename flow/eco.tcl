@@ -49,7 +49,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   foreach corner {slow fast} {
     extract_parasitics -ext_model_file $rules
-    set scale [dict get $route rc_scale $corner]
+    set scale [dict get $::rc_scale $corner]
     adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
     write_spef $out/${tag}_$corner.spef
   }
@@ -112,7 +112,7 @@ read_db $out/$input.odb
 read_corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-set_wire_parasitics
+set_wire_parasitics {slow fast}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal [join [dict get $routing signal_layers] -] -clock [join [dict get $routing signal_layers] -]
 dict for {layer adjustment} [dict get $route adjustments] {

@@ -55,13 +55,38 @@ proc check_constraints {report {stitched 1}} {
   }
 }
 
-# Estimated wire parasitics of the kit's layers, as the placement stages use them
-proc set_wire_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
+# Estimated wire parasitics of the kit's layers, as the placement and routing stages
+# use them. The kit's figures are nominal. Sign-off extracts the slow corner at 1.12
+# times them and the fast corner at 0.88 times, so each corner gets its own share
+# here too: at nominal, run 6's routes read 0.6 ns better in the flow than at sign-off.
+# A session that loads one corner (the slow one) passes no corner names.
+set rc_scale {slow 1.12 fast 0.88}
+set layer_rc {
+  Metal1 {8.54576E-03 1e-10}
+  Metal2 {2.53519E-03 1.69121E-04}
+  Metal3 {1.54329E-03 1.82832E-04}
+  Metal4 {6.31424E-04 1.66454E-04}
+  Metal5 {6.84051E-04 8.57431E-05}
+}
+set via_rc {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
+proc set_wire_parasitics {{corners {}}} {
+  global rc_scale layer_rc via_rc
+  if {![llength $corners]} {
+    set targets [list {} [dict get $rc_scale slow]]
+  } else {
+    set targets {}
+    foreach corner $corners { lappend targets [list -corner $corner] [dict get $rc_scale $corner] }
+  }
+  foreach {option scale} $targets {
+    dict for {layer rc} $layer_rc {
+      lassign $rc resistance capacitance
+      set_layer_rc {*}$option -layer $layer -resistance [expr {$resistance * $scale}] \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    dict for {via resistance} $via_rc {
+      set_layer_rc {*}$option -via $via -resistance [expr {$resistance * $scale}]
+    }
+    set_wire_rc {*}$option -signal -layer Metal3
+    set_wire_rc {*}$option -clock -layer Metal4
+  }
 }

@@ -1,6 +1,7 @@
 # Detailed placement of trk_engine
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/backend.tcl
+set repair [settings repair]
 
 read_db $out/7_scan_stitch.odb
 read_libraries slow_1p08V_125C
@@ -27,7 +28,8 @@ foreach net [broadcast_nets 3] {
 # split at 400 um, because the link write data crosses the whole die to the macros' 0.6 ns slew limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -max_wire_length 400
+repair_design -max_wire_length 400 -slew_margin [dict get $repair slew_margin_pct] \
+  -cap_margin [dict get $repair cap_margin_pct]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Core reset tree
@@ -72,7 +74,8 @@ puts "rebuffer cells removed: [llength $rebuffers]"
 if {[llength $rebuffers]} {
   remove_buffers {*}$rebuffers
   estimate_parasitics -placement
-  repair_design -max_wire_length 400
+  repair_design -max_wire_length 400 -slew_margin [dict get $repair slew_margin_pct] \
+  -cap_margin [dict get $repair cap_margin_pct]
 }
 detailed_placement
 optimize_mirroring

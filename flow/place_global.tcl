@@ -1,5 +1,7 @@
 # Global placement of trk_engine
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/backend.tcl
+set place [settings place]
 
 read_db $out/5_pdn.odb
 read_libraries slow_1p08V_125C
@@ -22,6 +24,23 @@ foreach port {scan_en test_mode} {
 }
 
 check_constraints $out/6_check_setup.txt 0
+
+# Capture channels
+# Each pair of banks faces its pins into the channel between them. The placer filled
+# these channels, so that the banks' request registers got their leaf clock buffer
+# 385 um away and no ECO cell could be legalized there (run 6). A density bound keeps
+# room in them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {low high} {0 1 2 3 4 5 6 7} {
+  set below [[$block findInst "u_corr_store.g_bank\\\[$low\\\].u_bank.g_macro.u_macro"] getBBox]
+  set above [[$block findInst "u_corr_store.g_bank\\\[$high\\\].u_bank.g_macro.u_macro"] getBBox]
+  set region [list [expr {[$below xMin] / double($dbu)}] [expr {[$below yMax] / double($dbu)}] \
+    [expr {[$below xMax] / double($dbu)}] [expr {[$above yMin] / double($dbu)}]]
+  if {[lindex $region 3] <= [lindex $region 1]} { error "bank $high is not above bank $low" }
+  puts "capture channel $low/$high: $region"
+  create_blockage -region $region -max_density [dict get $place capture_channel_density_pct]
+}
 
 # Density 0.7 leaves the routability mode room to inflate cells, which need 0.54 of
 # the free area.

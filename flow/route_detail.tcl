@@ -7,7 +7,7 @@ read_db $out/10_route_global.odb
 read_corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-set_wire_parasitics
+set_wire_parasitics {slow fast}
 if {![grt::have_routes]} { error "10_route_global.odb holds no global routes" }
 
 # Routing

@@ -2,13 +2,14 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/backend.tcl
 set route [settings route]
+set repair [settings repair]
 set routing [settings routing $::env(FLOW_DIR)/floorplan.toml]
 
 read_db $out/9_cts.odb
 read_corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-set_wire_parasitics
+set_wire_parasitics {slow fast}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,7 +57,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Slew and capacitance are repaired in every case: the macro antenna cells and the
 # routed wires took some macro inputs to 1.1 ns against their 0.6 ns limit.
 global_route -start_incremental
-repair_design -max_wire_length 400
+repair_design -max_wire_length 400 -slew_margin [dict get $repair slew_margin_pct] \
+  -cap_margin [dict get $repair cap_margin_pct]
 if {$setup_miss || $hold_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin [dict get $route setup_margin_ns] \
@@ -76,6 +78,19 @@ global_route -end_incremental -congestion_report_file $out/10_congestion_repair.
 # Antennas
 repair_antennas sg13g2_antennanp -iterations [dict get $route antenna_iterations] \
   -ratio_margin [dict get $route antenna_margin_pct]
+check_placement -verbose
+
+# Slew and capacitance again
+# The antenna diodes load the nets that they sit on. Added after the last repair, they
+# left 26 macro inputs over their slew limit and 46 macro outputs over their load
+# limit at sign-off (run 6).
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/10_route_global_electrical_antennas.txt
+global_route -start_incremental
+repair_design -max_wire_length 400 -slew_margin [dict get $repair slew_margin_pct] \
+  -cap_margin [dict get $repair cap_margin_pct]
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/10_congestion_antennas.rpt
 check_placement -verbose
 global_connect
 

@@ -15,7 +15,7 @@ read_libraries $library
 # resistance and capacitance spread.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
-set scale [dict get $route rc_scale $corner]
+set scale [dict get $::rc_scale $corner]
 adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
