@@ -186,16 +186,17 @@ if {[info exists ::env(ECO_TEST_DOWNSIZE)]} {
 }
 
 # Legalization
-# New and changed cells move together with the unchanged cells within a window round
-# them, and every other cell is locked. Registers and clock cells stay where they are,
-# so that no clock wire is rerouted for a neighbour.
+# New and resized cells move together with the unchanged cells within a window round
+# them, and every other cell is locked. A cell whose pins were only swapped keeps its
+# site. Registers and clock cells stay where they are, so that no clock wire is
+# rerouted for a neighbour.
 proc lock_far_cells {before current window} {
   set grown {}
   set movable [dict create]
   set reach 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $current $name]} {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange [dict get $current $name] 0 2]} {
       set box [$inst getBBox]
       lappend grown [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
                           [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
@@ -232,12 +233,13 @@ proc lock_far_cells {before current window} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [dict get $current $name] && ![dict exists $free $name]} {
+        && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $current $name] 0 2]
+        && ![dict exists $free $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "legalization: [llength $grown] new or changed cells, [dict size $free] neighbours free, [llength $locked] cells locked"
+  puts "legalization: [llength $grown] new or resized cells, [dict size $free] neighbours free, [llength $locked] cells locked"
   return $locked
 }
 
