@@ -88,7 +88,9 @@ pockets = {
     plan["pocket_units"][0]: (core.xMin(), core.yMax() - strip, core.xMin() + width, core.yMax()),
     plan["pocket_units"][1]: (core.xMax() - width, core.yMax() - strip, core.xMax(), core.yMax()),
 }
-hard = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
+# The capture channels' density bounds (partial blockages) stay.
+hard = [blockage for blockage in block.getBlockages()
+        if not blockage.isSoft() and blockage.getMaxDensity() == 0]
 if len(hard) != len(pockets):
     fail(f"expected {len(pockets)} pocket blockages, found {len(hard)}")
 for blockage in hard:
