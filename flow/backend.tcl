@@ -134,6 +134,85 @@ proc clock_tree {port} {
   return [list $cells $sinks]
 }
 
+# Register clock pins of a clock, each with the clock gate above it ("" for none) and
+# the net that drives it. Macro clock pins are left out.
+proc clock_sinks {port} {
+  set sinks {}
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] ""]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net gate
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set pin [[$load getMTerm] getName]
+      if {[$master isBlock]} continue
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && $pin eq "A"} {
+        set below $gate
+      } elseif {[regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]] && $pin eq "CLK"} {
+        set below $inst
+      } elseif {[$master isSequential]} {
+        lappend sinks [list [$inst getName]/$pin $gate $net]
+        continue
+      } else {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [list [$iterm getNet] $below] }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Early branches of a clock delayed towards its late registers. The late bound is the
+# arrival that 99.5% of the registers meet at the slow corner; a branch whose earliest
+# register is more than the skew bound (less a margin) ahead of it gets a buffer in
+# front, as long as its latest register stays within the late bound. Whole gated
+# groups go first (a buffer at the gate's clock input), then single leaf nets (a buffer
+# at the input of their driver). Rounds repeat with the arrivals measured again.
+proc balance_clock {port bound margin cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach level {gate net} {
+    for {set round 1} {$round <= 10} {incr round} {
+      set arrivals {}
+      set groups {}
+      foreach sink [clock_sinks $port] {
+        lassign $sink pin gate net
+        set value [get_property [get_pins $pin] arrival_max_rise]
+        lappend arrivals $value
+        set key [expr {$level eq "gate" ? $gate : $net}]
+        if {$key ne ""} { dict lappend groups $key $value }
+      }
+      set arrivals [lsort -real $arrivals]
+      set high [lindex $arrivals [expr {[llength $arrivals] * 995 / 1000}]]
+      set low [expr {$high - $bound + $margin}]
+      set count 0
+      dict for {key values} $groups {
+        set need [expr {min($low - [tcl::mathfunc::min {*}$values], $high - [tcl::mathfunc::max {*}$values])}]
+        if {$need < 0.06} continue
+        set inst [expr {$level eq "gate" ? $key : [[$key getFirstOutput] getInst]}]
+        set input [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        lassign [iterm_point [$inst findITerm $input]] x y
+        set pin [get_pins [$inst getName]/$input]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_balance -net_name clock_balance_net
+        incr count
+      }
+      puts [format "clock balance %s %s round %d: late bound %.3f ns, early bound %.3f ns, %d buffers" \
+        $port $level $round $high $low $count]
+      if {!$count} break
+      incr added $count
+      estimate_parasitics -placement
+    }
+  }
+  return $added
+}
+
 # Clock nets whose driver has more loads than Liberty's fanout limit of 8. The loads of
 # each are split evenly over new buffers, so that every sink gets the same extra stage.
 proc split_clock_fanout {ports buffer} {

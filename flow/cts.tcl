@@ -170,6 +170,15 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
+# Skew
+# The builder balances gated branches against free ones coarsely: on run 6 the
+# registers' arrivals spread over 1.0 ns at the slow corner, with the bank request
+# groups and the solver's and lanes' gates early, against the 0.40 ns bound of
+# flow/clock_limits.toml. Early branches are delayed towards the late registers.
+set skew_bounds [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] max_skew_ns]
+puts "clock balance buffers: [balance_clock core_clk [dict get $skew_bounds core_clk] \
+  [dict get $clock balance_margin_ns] [dict get $clock balance_buffer]]"
+
 set report [open $out/9_cts_macro_clock.txt w]
 foreach entry $macro_gates {
   lassign $entry macro gate

@@ -19,7 +19,7 @@ BACKEND_OPENROAD := timeout $(STAGE_TIMEOUT) $(BACKEND_PIN) $(OPENROAD)
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Clock trees and repair at both corners
-$(OUT)/9_cts.key: $(OUT)/8_place_detail.odb flow/cts.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) FORCE
+$(OUT)/9_cts.key: $(OUT)/8_place_detail.odb flow/cts.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(CLOCK_LIMITS) FORCE
 	$(key)
 $(OUT)/9_cts.odb: $(OUT)/9_cts.key
 	$(call run,$(BACKEND_OPENROAD) flow/cts.tcl,9_cts)
