@@ -88,13 +88,18 @@ pockets = {
     plan["pocket_units"][0]: (core.xMin(), core.yMax() - strip, core.xMin() + width, core.yMax()),
     plan["pocket_units"][1]: (core.xMax() - width, core.yMax() - strip, core.xMax(), core.yMax()),
 }
-# The capture channels' density bounds (partial blockages) stay.
+# The capture channels' density bounds (partial blockages) go too: global placement is
+# done, and the detailed placer reads them as hard blockages, which left 61 antenna
+# cells at the macro pins without a site.
 hard = [blockage for blockage in block.getBlockages()
         if not blockage.isSoft() and blockage.getMaxDensity() == 0]
+partial = [blockage for blockage in block.getBlockages()
+           if not blockage.isSoft() and blockage.getMaxDensity() > 0]
 if len(hard) != len(pockets):
     fail(f"expected {len(pockets)} pocket blockages, found {len(hard)}")
-for blockage in hard:
+for blockage in hard + partial:
     odb.dbBlockage_destroy(blockage)
+print(f"blockages removed: {len(hard)} pockets, {len(partial)} capture channel density bounds")
 # They are set FIRM on legal sites, so that legalization of the repair buffers around
 # them cannot push them out of the pocket.
 row_orient = {r.getBBox().yMin(): r.getOrient() for r in block.getRows()}
