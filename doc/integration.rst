@@ -277,8 +277,9 @@ Each timing model is written in an OpenROAD session that has only its own corner
 loaded, from the functional constraints without the driving cell. There is no
 typical-corner view. The models hold only ``func`` arcs, so ``shift`` and ``bist``
 must be timed flat, with the netlist, the parasitics of the corner and the mode's
-constraints. The parasitics are the kit's nominal extraction scaled by 1.11 (slow)
-and 0.89 (fast) on resistance and capacitance (flow/backend.toml).
+constraints. The parasitics are the kit's nominal extraction scaled by 1.12 (slow)
+and 0.88 (fast) on resistance and capacitance (``rc_scale`` in flow/kit.tcl), the
+spread that sign-off takes for the kit's rules.
 
 Estimates
 ---------

@@ -404,6 +404,15 @@ another mode is named.
   follow the number of links and short paths between branches more than the
   spread.
 
+The tree builder balances gated branches against free ones only coarsely (a
+1.0 ns spread on run 6). After the tree, flow/cts.tcl therefore delays each early
+branch towards the late registers: the late bound is the arrival that 99.5% of the
+registers meet, and a gated group (then a single leaf net) whose earliest register
+is more than the bound less 0.05 ns ahead of it gets a buffer in front of its gate
+(or its leaf driver), while its latest register stays within the late bound. The
+registers over the late bound are those behind the buffers that mend clock slew at
+single sinks, and the bound is not met where they lie (runs/backend_run7.rst).
+
 ``core_clk`` insertion. The chip does not limit the insertion delay, because
 the port budgets count from the registers' mean arrival and the Liberty views
 carry it. Inside the block it costs setup through the derate, about 0.1 ns for
