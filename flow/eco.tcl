@@ -27,7 +27,8 @@ proc count_violations {file_name} {
   foreach line [split [read [open $file_name]] "\n"] {
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
       set check max_$name
-    } elseif {$check ne "" && [regexp {^\S+ +\S+ +\S+ +\S+ \(VIOLATED\)$} $line]} {
+    } elseif {$check ne "" && [regexp {^\S+ +\S+ +\S+( +\S+)? +\(VIOLATED\)$} $line]} {
+      # The fanout section gives no slack figure: pin, limit, fanout
       dict incr counts $check
     } elseif {$line ne "" && ![regexp {^-+$|^Pin +Limit } $line]} {
       error "$file_name: unexpected line: $line"
