@@ -269,6 +269,21 @@ proc remove_new_buffer {inst} {
   return 1
 }
 
+# Cells that legalization moved further than the bound in x or in y from where the
+# repair put them
+proc moved_beyond {after_repair limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set beyond {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $after_repair $name]} continue
+    lassign [dict get $after_repair $name] - x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {max(abs($x1 - $x0), abs($y1 - $y0)) > $limit * $dbu} { lappend beyond $name }
+  }
+  return $beyond
+}
+
 set window [expr {round([dict get $eco legalize_window_um] * $dbu)}]
 set limit [dict get $eco max_displacement_um]
 set after_repair [snapshot]
@@ -278,15 +293,26 @@ while 1 {
   set locked [lock_far_cells $before $after_repair $window]
   set failed [catch {tee -variable placement_log [list detailed_placement -max_displacement [list $limit $limit]]} message]
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  if {!$failed} break
-  set failures [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log]
+  if {!$failed} {
+    # The placer can place a cell a little beyond the bound (run 7: a hold buffer
+    # 30 um from where the repair put it, with a bound of 20 um). Such a cell counts
+    # as one without a site.
+    set beyond [moved_beyond $after_repair $limit]
+    if {![llength $beyond]} break
+    set failures {}
+    foreach name $beyond { lappend failures - $name }
+    set message "[llength $beyond] cells moved beyond $limit um: [lrange $beyond 0 9]"
+  } else {
+    set failures [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log]
+  }
   if {![llength $failures] || [incr attempts] > [dict get $eco legalize_attempts]} {
     error "legalization within $limit um failed: $message"
   }
 
-  # Where a cell found no site, the changes near it are undone, since a region that
-  # full has no room for them: resized cells get their input cell back, and new
-  # buffers are taken out again. Every cell then goes back to where the repair put it.
+  # Where a cell found no site or went beyond the bound, the changes near it are
+  # undone, since a region that full has no room for them: resized cells get their
+  # input cell back, and new buffers are taken out again. Every cell then goes back to
+  # where the repair put it.
   foreach inst [$block getInsts] {
     lassign [dict get $after_repair [$inst getName]] - x y
     if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
@@ -320,7 +346,7 @@ while 1 {
     }
   }
   if {!$reverted} { error "legalization within $limit um failed, and no change near it to undo: $message" }
-  puts "legalization: $reverted changes undone next to [llength $boxes] cells without a site"
+  puts "legalization: $reverted changes undone next to [llength $boxes] cells without a site or beyond the bound"
   incr undone $reverted
   set after_repair [snapshot]
 }
