@@ -38,3 +38,11 @@ grt_run6,global_route,-0.169,-1.318,-0.013,0,,
 drt_run6,route_detail,,,,0,0,
 signoff_timing_run6_routed_no_eco,signoff --only timing,-0.794,-59.32,0.005,0,0,
 eco_setup_run6_repair_estimate,eco_setup (not legalized),0.056,0.000,0.002,,,
+place_run7,place_detail,-0.014,-0.022,,,,1623884
+cts_run7,cts,-0.505,-33.643,-0.210,,,
+cts_run7b_density80,cts,-0.271,-14.764,-0.012,,,
+grt_run7,global_route,-0.166,-0.627,0.033,0,,
+grt_run7b_density80,global_route (stopped: GRT-0228 in repair_timing),-1.113,-246.177,,,,
+drt_run7,route_detail,,,,0,0,
+signoff_timing_run7_routed_no_eco,signoff --only timing,-0.588,-1.757,-0.208,0,0,
+eco_setup_run7,eco_setup (flow extraction),-0.340,-2.859,-0.105,,0,

@@ -11,30 +11,36 @@ The block holds 11 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen and the die outline with it
 (doc/specification.rst); one post-freeze RTL change, the solver's leading-one search,
-was made for timing (runs/place_top_bit.rst). The current database is run 6
-(runs/backend_run6.rst): it is routed with no markers and no antenna violations, and
-sign-off's timing of it, before any ECO, passes hold in every mode and corner and the
-netlist-to-RTL comparison, but misses setup by 0.794 ns at the slow corner, the slew
-and load limits of some macro pins, and the clock slew limit at the typical corner on
-23 registers. Every open item is listed in `signoff/pending`. The last full
-`make signoff` was made on run 4 (runs/signoff_run4.rst).
+was made for timing (runs/place_top_bit.rst). The current database is run 7
+(runs/backend_run7.rst): the flow now estimates wires at sign-off's corner spread,
+keeps room in the capture channels and repairs the macro pins after the antenna
+diodes. It is routed with no markers and no antenna violations. Sign-off's timing of
+it before any ECO misses setup by 0.588 ns on 12 endpoints at the slow corner (run 6:
+0.794 ns on 213), hold at the macro inputs and on scan links by up to 0.208 ns, the
+slew limit of one macro pin, and the clock slew limit at the typical corner on 18
+registers. The setup ECO took the flow's own extracted setup from -0.745 to -0.340 ns;
+the hold ECO had not finished when these figures were written. Every open item is
+listed in `signoff/pending`. The last full `make signoff` was made on run 4
+(runs/signoff_run4.rst).
 
 The planned size is 95,000 cells, the count that synthesis gives with two lanes. The
 customer's first estimate of 32,000 was corrected at trial synthesis, since two lanes
 are the only count that meets the iteration bound (doc/specification.rst); the
 specification's ceiling is twice the plan, 190,000 cells.
 
-![Run 6, routed and filled, before the ECO](runs/layout_run6.png)
+![Run 7, routed and filled, before the ECO](runs/layout_run7.png)
 
-The picture is made by `make picture-final` from the final DEF (here run 6's routed
+The picture is made by `make picture-final` from the final DEF (here run 7's routed
 database, filled without the ECO stages): macros outlined, standard-cell density
-shaded, floorplan regions labelled.
+shaded, floorplan regions labelled. The capture channels between the bank pairs now
+carry less logic than the columns round them.
 
 ## Targets and results
 
-Figures come from commit 93da2b7 and earlier: run 6 is the current RTL and flow
-through detailed routing (runs/backend_run6.rst), run 4 the frozen RTL of commit
-d7fa5c9 through a full `make signoff` (runs/signoff_run4.rst).
+Figures come from the commits up to this one: run 7 is the current RTL and flow (the
+flow files of commit a9a8a5a through detailed routing, and the ECO stage of the
+commits after it; runs/backend_run7.rst), run 4 the frozen RTL of commit d7fa5c9
+through a full `make signoff` (runs/signoff_run4.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -45,23 +51,24 @@ d7fa5c9 through a full `make signoff` (runs/signoff_run4.rst).
 | Mutants caught | 85% / 70% (control) | 100% / 100% | `signoff --only mutants`, current RTL |
 | Gate simulation, final netlist | every run from 4 starts | pass (24 of 24 items, BIST run included) | run 4; not yet run on run 6 |
 | BIST on the final netlist | every macro's March passes; a stuck bit fails its macro | all 11 pass; bank 5 with bit 37 stuck reads FAIL, the others PASS | run 4's final netlist, runs/bist_final_netlist.rst |
-| Cells at synthesis | planned 95,000, at most 190,000 | 94,149 (93,719 counted by sign-off) | run 6 |
+| Cells at synthesis | planned 95,000, at most 190,000 | 94,149 (93,719 counted by sign-off) | runs 6 and 7 (same netlist) |
 | Die outline | 2,952.48 x 1,844.64 um, 5.446 mm2, aspect 1.59 to 1.61 | as specified, aspect 1.6006 | runs 4 to 6 |
-| Starting utilization | at most 55% | 53.37% | run 6 (`floorplan.txt`) |
-| Setup, func, slow, placed (ideal clocks) | WNS no worse than -0.43 ns | +0.046 ns, TNS 0 | run 6 |
-| Setup after the tree, slow | WNS >= 0 | -0.267 ns, TNS -5.3 ns | run 6 |
-| Setup on global routes, slow | WNS >= 0 before detailed routing | -0.169 ns, TNS -1.3 ns (run 5: -1.746 ns) | run 6 |
-| Global routing overflow | 0 | 0 | run 6 |
-| Detailed routing markers, antennas | 0 | 0 and 0 | run 6 |
-| Setup, sign-off, func and bist, slow | WNS >= 0 | -0.794 ns, 213 endpoints (routed, before the ECO) | run 6, sign-off timing only |
-| Hold, sign-off, every mode and corner | WNS >= 0 | +0.005 ns worst (fast corner), met everywhere (routed, before the ECO) | run 6, sign-off timing only |
-| Macro pin slew and load | Liberty limits | 26 inputs over their slew limit (worst 1.171 ns against 0.595 ns), 46 outputs over their load limit (worst 127.5 fF against 64 fF) | run 6, sign-off electrical |
-| Clock slew, typical corner | at most 150 ps | 277 ps on 23 of 9,288 sinks | run 6, sign-off clocks |
-| core_clk register skew | at most 0.40 ns | 0.998 ns slow, 0.411 ns fast (`make check-clock`, routed); sign-off's clock skew figure 0.935 ns | run 6 |
-| smp_clk skew between the pockets | at most 0.20 ns | 0.147 ns | run 6, `make check-clock` |
-| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.458 to 0.977 ns (banks 1 and 2 and the state RAM under 0.6) | run 6, `make check-clock` |
-| Scan shift, four-state reset, TopMetal2, floorplan rules | pass | all pass (ten chains; 33 of 33 floorplan rules) | run 6 routed, before the ECO |
-| Netlist-to-RTL comparison | pass | pass (one register per word of the solver's file) | run 6, sign-off rtl |
+| Starting utilization | at most 55% | 53.37% | runs 6 and 7 (`floorplan.txt`) |
+| Setup, func, slow, placed (ideal clocks) | WNS no worse than -0.43 ns | -0.014 ns, TNS -0.02 ns, with wires at 1.12 x nominal (run 6: +0.046 ns at nominal) | run 7 |
+| Setup after the tree, slow | WNS >= 0 | -0.505 ns, TNS -33.6 ns (run 6: -0.267 ns at nominal wires) | run 7 |
+| Setup on global routes, slow | WNS >= 0 before detailed routing | -0.166 ns, TNS -0.63 ns, wires at 1.12 x nominal (run 6: -0.169 ns at nominal) | run 7 |
+| Global routing overflow | 0 | 0 | run 7 |
+| Detailed routing markers, antennas | 0 | 0 and 0 | run 7 |
+| Setup, sign-off, func and bist, slow | WNS >= 0 | -0.588 ns, 12 endpoints, TNS -1.76 ns (routed, before the ECO; run 6: -0.794 ns, 213 endpoints); the setup ECO then read -0.340 ns on the flow's extraction | run 7, sign-off timing only |
+| Hold, sign-off, every mode and corner | WNS >= 0 | -0.208 ns at the slow corner (bank 2's A_DIN), -0.079 ns at the fast corner (routed, before the ECO; run 6 met hold) | run 7, sign-off timing only |
+| Macro pin slew and load | Liberty limits | 1 input over its slew limit (0.623 ns against 0.595 ns), no load violation (run 6: 26 and 46) | run 7, sign-off electrical |
+| Clock slew, typical corner | at most 150 ps | 344 ps on 18 of 9,288 sinks (run 6: 277 ps on 23) | run 7, sign-off clocks |
+| core_clk register skew | at most 0.40 ns | 1.108 ns slow, 0.463 ns fast (`make check-clock`, routed; run 6: 0.998 and 0.411 ns) | run 7 |
+| smp_clk skew between the pockets | at most 0.20 ns | 0.079 ns | run 7, `make check-clock` |
+| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.255 to 0.737 ns (eight macros under 0.6) | run 7, `make check-clock` |
+| Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains) | run 7 routed, before the ECO |
+| Floorplan rules | pass | 33 of 33 | run 6 routed; CI on the legalized global placement of the current flow |
+| Netlist-to-RTL comparison | pass | pass (one register per word of the solver's file) | runs 6 and 7, sign-off rtl |
 | DRC (kit deck), LVS | clean | both clean (macros black-boxed, density not checked) | run 4 |
 | Workload power | | 70.7 mW at the slow corner, routed, with parasitics | run 4 |
 | Static IR drop at the workload's power | 1.6% per rail | 0.55% VDD / 0.57% VSS | run 4 |
@@ -119,9 +126,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
-  Each step's log is kept in `build/ci/`. A clean clone of commit 93da2b7 passed all
-  seven steps in 24 min on three cores of a shared machine, with an empty HOME (the
-  thread count is fixed at 8).
+  Each step's log is kept in `build/ci/`. A clean clone of commit a9a8a5a passed all
+  seven steps in 14 min 54 s on seven cores of a shared machine, with an empty HOME
+  (the thread count is fixed at 8); later commits change no file on its path but the
+  records and the documents.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
@@ -148,32 +156,35 @@ runs, coverage and mutants; the constraints of the three modes, with the bridge'
 crossings and the unread AHB inputs listed for sign-off; a full pass to GDS and a full
 sign-off run (run 4), in which DRC, LVS, routing, antennas, power, IR, equivalence
 and gate simulation of the final netlist pass; on run 6, the broadcast nets to the
-macros (planned trees, no buf_1 chains), global routing within 0.17 ns of setup with
-no overflow, clean detailed routing, hold met at sign-off in every mode and corner,
-and the netlist-to-RTL comparison; the current-density check, which now reads rail
+macros (planned trees, no buf_1 chains); on run 7, global routing within 0.17 ns of
+setup with no overflow on wires at sign-off's corner spread, clean detailed routing,
+no macro output over its load limit and the netlist-to-RTL comparison; the current-density check, which now reads rail
 current on the rail; the hand-off views, the pin order and tap map, BIST on the final
 netlist, and the integration notes.
 
 Open, all listed in `signoff/pending`:
 
-* Setup after routing: -0.794 ns at the slow corner in func and bist on run 6 before
-  any ECO (sign-off timing). The flow estimates wires at the kit's nominal values
-  where sign-off takes 1.12 times the capacitance at the slow corner, so repair before
-  routing stops short; the routed paths lose most of their time in small drivers on
-  long loaded wires. The routed ECO stage sizes only, legalizes with a bounded
-  displacement and fails when its result is worse than its input. On run 6 its repair
-  closed setup on the extracted wires (+0.056 ns), but every run was refused at
-  legalization, because the capture channels have no free sites
-  (runs/backend_run6.rst). `make eco` therefore stops on run 6.
-* Macro pins: 26 inputs over their slew limit and 46 outputs over their load limit
-  (run 6), because `repair_antennas` adds its diodes after the last `repair_design`.
-* Clock slew at the typical corner: 277 ps on 23 registers of bank 5's request group
-  (run 6). Their leaf buffer sits 385 um away across bank 5, since the capture
-  channel had no free site for it.
-* The core_clk register skew is 0.998 ns at the slow corner against the derived 0.40 ns,
-  and three macro clock pins lead their channel registers by less than 0.6 ns (run 6,
-  `make check-clock` on the routed database). Two attempts (moving register clock gates to other trunk taps, and the
-  tree builder's level balancing) did not reduce it.
+* Setup and hold after routing. Run 7, before any ECO, misses setup by 0.588 ns on 12
+  endpoints at the slow corner (the crossing from the correlation store's `tap_pair`
+  to the lanes, ending in small drivers) and hold by up to 0.208 ns at the macro
+  inputs (slow corner) and 0.079 ns on scan links (fast corner). The routed ECO
+  stage (sizing and pin swaps, bounded legalization, a comparison that refuses a worse
+  result) now legalizes on run 7: its setup round took the flow's extracted setup
+  from -0.745 to -0.340 ns and was accepted. The hold round and a sign-off timing of
+  its result were not finished in this period.
+* One macro input over its slew limit (state RAM `A_DIN[6]`, 0.623 ns against 0.595 ns);
+  the load violations of run 6 are gone.
+* Clock slew at the typical corner: 344 ps on 18 registers of bank 6's request group
+  (run 7). One of them was pushed out of the capture channel across bank 6 from its
+  leaf buffer; the tree stage's placement estimate, which crosses the macro, did not
+  see the slew of the routed wire, which goes round it.
+* Clocks: the core_clk register skew is 1.108 ns at the slow corner against the
+  derived 0.40 ns, eight macro clock pins lead their channel registers by less than
+  0.6 ns, and sign-off finds six port registers (the writer's staging registers,
+  behind a clock-slew buffer) 0.617 ns from the mean arrival against 0.5 ns (run 7).
+  Three attempts at the skew (trunk re-tapping, level balancing, and the clock
+  balance now in flow/cts.tcl) are recorded in runs/backend_run6.rst and
+  runs/backend_run7.rst; the bound is not met.
 * A full `make signoff` on a database with closed timing, its record
   (`runs/signoff.csv`), the project's own checks on it, gate simulation and the BIST
   run on its netlist, and release 1.0.
