@@ -247,7 +247,25 @@ buffer.
 Hold ECO (13_eco_hold)
 ----------------------
 
-Started on ``12_eco_setup.odb``; legalization undid 24 changes next to 19 cells, then
-5 next to 3, and placed the rest (87 new or resized cells, 290 cells moved). Its
-detailed routing had not finished when this record was written, so no figure of it
-is given here, and no sign-off timing of a database through both ECO stages exists.
+Started on ``12_eco_setup.odb``. Legalization undid 24 changes next to 19 cells, then
+5 next to 3, and placed the rest (87 new or resized cells, 290 cells moved); detailed
+routing ended with no marker. ``13_eco_hold.txt``:
+
+==========================  ============  ============  ========
+figure                      12_eco_setup  13_eco_hold
+==========================  ============  ============  ========
+setup, slow, func           -0.340 ns     -0.347 ns     worse
+setup TNS                   -2.859 ns     -2.751 ns     better
+hold, slow, func            -0.105 ns     +0.036 ns     better
+hold, fast, func            -0.050 ns     -0.049 ns     better
+hold TNS, fast, func        -0.976 ns     -0.537 ns     better
+hold, fast, shift           -0.050 ns     -0.050 ns     same
+slew / load / fanout count  1 / 0 / 1     1 / 0 / 1     same
+==========================  ============  ============  ========
+
+The comparison refused the result (``result rejected: worse in setup_slow_func_wns``),
+since setup came out 7 ps worse, and kept it as ``13_eco_hold_rejected.odb``. The
+hold repair works with no setup margin, and the rerouted wires' coupling moved the
+worst setup path. The fast-corner hold misses on scan links (-0.05 ns) were not all
+mended either. ``make eco`` therefore stops at this stage on run 7, and the setup
+ECO's database is the latest accepted one.

@@ -46,3 +46,4 @@ grt_run7b_density80,global_route (stopped: GRT-0228 in repair_timing),-1.113,-24
 drt_run7,route_detail,,,,0,0,
 signoff_timing_run7_routed_no_eco,signoff --only timing,-0.588,-1.757,-0.208,0,0,
 eco_setup_run7,eco_setup (flow extraction),-0.340,-2.859,-0.105,,0,
+eco_hold_run7,eco_hold (flow extraction; rejected: setup 7 ps worse),-0.347,-2.751,-0.049,,0,

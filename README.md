@@ -18,8 +18,9 @@ diodes. It is routed with no markers and no antenna violations. Sign-off's timin
 it before any ECO misses setup by 0.588 ns on 12 endpoints at the slow corner (run 6:
 0.794 ns on 213), hold at the macro inputs and on scan links by up to 0.208 ns, the
 slew limit of one macro pin, and the clock slew limit at the typical corner on 18
-registers. The setup ECO took the flow's own extracted setup from -0.745 to -0.340 ns;
-the hold ECO had not finished when these figures were written. Every open item is
+registers. The setup ECO took the flow's own extracted setup from -0.745 to -0.340 ns
+and was accepted; the hold ECO mended the slow-corner hold misses but was refused by
+its own comparison, because setup came out 7 ps worse. Every open item is
 listed in `signoff/pending`. The last full `make signoff` was made on run 4
 (runs/signoff_run4.rst).
 
@@ -170,8 +171,9 @@ Open, all listed in `signoff/pending`:
   inputs (slow corner) and 0.079 ns on scan links (fast corner). The routed ECO
   stage (sizing and pin swaps, bounded legalization, a comparison that refuses a worse
   result) now legalizes on run 7: its setup round took the flow's extracted setup
-  from -0.745 to -0.340 ns and was accepted. The hold round and a sign-off timing of
-  its result were not finished in this period.
+  from -0.745 to -0.340 ns and was accepted. The hold round took slow-corner hold
+  from -0.105 to +0.036 ns but left setup 7 ps worse, so its comparison refused it
+  and `make eco` stops there (runs/backend_run7.rst).
 * One macro input over its slew limit (state RAM `A_DIN[6]`, 0.623 ns against 0.595 ns);
   the load violations of run 6 are gone.
 * Clock slew at the typical corner: 344 ps on 18 registers of bank 6's request group
