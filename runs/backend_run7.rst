@@ -269,3 +269,19 @@ hold repair works with no setup margin, and the rerouted wires' coupling moved t
 worst setup path. The fast-corner hold misses on scan links (-0.05 ns) were not all
 mended either. ``make eco`` therefore stops at this stage on run 7, and the setup
 ECO's database is the latest accepted one.
+
+The setup ECO's database fails the supply check
+-----------------------------------------------
+
+To time the setup ECO's database at sign-off, it was filled in a folder of its own
+(flow/finish.tcl on ``12_eco_setup.odb``). The fill stage stopped on its own supply
+check: ``check_power_grid -net VDD`` found 17 instances whose VDD pin is not connected
+to the grid (PSM-0039, then PSM-0069), in two places: four cells at (932 to 943,
+1,312 to 1,320) um, just east of bank 2's upper edge, and thirteen at (2,070 to
+2,524, 1,645 to 1,713) um in the east part of the north strip. VSS is whole, and the
+routed database before the ECO passed the same check. Some of these cells are new or
+resized (``place36278``, ``hold48842``), others are unchanged neighbours that the
+ECO's legalization moved. The cause was not found in this period. The ECO stage's
+comparison does not check supply connectivity, so it accepted the database; the fill
+stage is where the flow stops. This is listed as a weakness of the ECO stage, and no
+sign-off figure exists for the database after the ECO.

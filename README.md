@@ -173,7 +173,10 @@ Open, all listed in `signoff/pending`:
   result) now legalizes on run 7: its setup round took the flow's extracted setup
   from -0.745 to -0.340 ns and was accepted. The hold round took slow-corner hold
   from -0.105 to +0.036 ns but left setup 7 ps worse, so its comparison refused it
-  and `make eco` stops there (runs/backend_run7.rst).
+  and `make eco` stops there (runs/backend_run7.rst). The setup ECO's database
+  itself fails the fill stage's supply check: 17 cells that its legalization placed
+  or moved have their VDD pin off the grid. The ECO's comparison does not check
+  supply connectivity; the cause is not yet found.
 * One macro input over its slew limit (state RAM `A_DIN[6]`, 0.623 ns against 0.595 ns);
   the load violations of run 6 are gone.
 * Clock slew at the typical corner: 344 ps on 18 registers of bank 6's request group
