@@ -126,8 +126,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/${input}_$corner.spef
 }
 
-# Instances before the repair, by master, location and the net on each pin (repair
-# swaps the pins of commutative gates)
+# Instances before the repair, by master, location, the net on each pin (repair
+# swaps the pins of commutative gates) and orientation
 proc snapshot {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -136,7 +136,7 @@ proc snapshot {} {
       set net [$iterm getNet]
       if {$net ne "NULL"} { lappend pins [$net getName] }
     }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins [$inst getOrient]]
   }
   return $state
 }
@@ -312,10 +312,14 @@ while 1 {
   # Where a cell found no site or went beyond the bound, the changes near it are
   # undone, since a region that full has no room for them: resized cells get their
   # input cell back, and new buffers are taken out again. Every cell then goes back to
-  # where the repair put it.
+  # where the repair put it, in the orientation it had there: the placer flips a cell
+  # that it moves to a row of the other orientation, and a cell put back on its own row
+  # flipped has its supply pins on the wrong rails (run 7: 17 cells with VDD off the
+  # grid after the setup ECO).
   foreach inst [$block getInsts] {
-    lassign [dict get $after_repair [$inst getName]] - x y
+    lassign [dict get $after_repair [$inst getName]] - x y - orient
     if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
+    if {[$inst getOrient] ne $orient} { $inst setOrient $orient }
   }
   set reach [expr {$window + $limit * $dbu}]
   set boxes {}
@@ -336,10 +340,11 @@ while 1 {
     }
     if {!$near} continue
     if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master x y
+      lassign [dict get $before $name] master x y - orient
       if {[[$inst getMaster] getName] eq $master} continue
       $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setLocation $x $y
+      $inst setOrient $orient
       incr reverted
     } elseif {[remove_new_buffer $inst]} {
       incr reverted
@@ -351,6 +356,10 @@ while 1 {
   set after_repair [snapshot]
 }
 check_placement -verbose
+# Every supply pin on the grid: a cell in the wrong orientation for its row has its
+# pins on the other rail
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Largest move, from where the repair put each cell
 set after [snapshot]

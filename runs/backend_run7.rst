@@ -281,7 +281,16 @@ to the grid (PSM-0039, then PSM-0069), in two places: four cells at (932 to 943,
 2,524, 1,645 to 1,713) um in the east part of the north strip. VSS is whole, and the
 routed database before the ECO passed the same check. Some of these cells are new or
 resized (``place36278``, ``hold48842``), others are unchanged neighbours that the
-ECO's legalization moved. The cause was not found in this period. The ECO stage's
-comparison does not check supply connectivity, so it accepted the database; the fill
-stage is where the flow stops. This is listed as a weakness of the ECO stage, and no
-sign-off figure exists for the database after the ECO.
+ECO's legalization moved. The ECO stage's comparison did not check supply
+connectivity, so it accepted the database; the fill stage is where the flow stopped,
+and no sign-off figure exists for the database after the ECO.
+
+The cause: exactly these 17 cells sit in a row of the other orientation (R0 in an MX
+row or the reverse), read on ``12_eco_setup.odb``. When a legalization attempt fails,
+the stage puts every cell back where the repair put it, but it restored only the
+location. A cell that the failed attempt had moved to a row of the other orientation
+came back flipped, with VDD on the VSS rail's side, and the next attempt kept it
+there. flow/eco.tcl now keeps each cell's orientation in its snapshot and restores it
+with the location (and with a reverted cell's master), and the stage runs
+``check_power_grid`` on both nets after legalization, so that such a database fails
+the stage. The corrected stage has not been run yet.

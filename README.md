@@ -175,8 +175,10 @@ Open, all listed in `signoff/pending`:
   from -0.105 to +0.036 ns but left setup 7 ps worse, so its comparison refused it
   and `make eco` stops there (runs/backend_run7.rst). The setup ECO's database
   itself fails the fill stage's supply check: 17 cells that its legalization placed
-  or moved have their VDD pin off the grid. The ECO's comparison does not check
-  supply connectivity; the cause is not yet found.
+  or moved have their VDD pin off the grid. The cause was found: after a failed
+  legalization attempt the stage put cells back without their orientation. It now
+  restores both and checks the supply grid itself; the corrected stage has not been
+  run yet.
 * One macro input over its slew limit (state RAM `A_DIN[6]`, 0.623 ns against 0.595 ns);
   the load violations of run 6 are gone.
 * Clock slew at the typical corner: 344 ps on 18 registers of bank 6's request group
