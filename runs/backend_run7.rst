@@ -278,8 +278,8 @@ To time the setup ECO's database at sign-off, it was filled in a folder of its o
 check: ``check_power_grid -net VDD`` found 17 instances whose VDD pin is not connected
 to the grid (PSM-0039, then PSM-0069), in two places: four cells at (932 to 943,
 1,312 to 1,320) um, just east of bank 2's upper edge, and thirteen at (2,070 to
-2,524, 1,645 to 1,713) um in the east part of the north strip. VSS is whole, and the
-routed database before the ECO passed the same check. Some of these cells are new or
+2,524, 1,645 to 1,713) um in the east part of the north strip. VSS was not checked, since the stage stopped on VDD (a flipped cell has its VSS pin
+on the VDD rail's side too); the routed database before the ECO passed both checks. Some of these cells are new or
 resized (``place36278``, ``hold48842``), others are unchanged neighbours that the
 ECO's legalization moved. The ECO stage's comparison did not check supply
 connectivity, so it accepted the database; the fill stage is where the flow stopped,
