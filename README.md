@@ -127,10 +127,9 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
-  Each step's log is kept in `build/ci/`. A clean clone of commit a9a8a5a passed all
-  seven steps in 14 min 54 s on seven cores of a shared machine, with an empty HOME
-  (the thread count is fixed at 8); later commits change no file on its path but the
-  records and the documents.
+  Each step's log is kept in `build/ci/`. A clean clone of commit c6d8642 passed all
+  seven steps in 11 min 37 s on 14 cores, with an empty HOME (the thread count is
+  fixed at 8); the later commit changes only a record.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
