@@ -172,7 +172,7 @@ proc clock_sinks {port} {
 # front, as long as its latest register stays within the late bound. Whole gated
 # groups go first (a buffer at the gate's clock input), then single leaf nets (a buffer
 # at the input of their driver). Rounds repeat with the arrivals measured again.
-proc balance_clock {port bound margin cell} {
+proc balance_clock {port bound margin cell {update {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -207,10 +207,76 @@ proc balance_clock {port bound margin cell} {
         $port $level $round $high $low $count]
       if {!$count} break
       incr added $count
-      estimate_parasitics -placement
+      uplevel #0 $update
     }
   }
   return $added
+}
+
+# Clock pins over the slew bound at the slow corner get a buffer beside them, one for
+# each group on a net. Where the net's driver is a tree buffer whose own input net has
+# room under the fanout limit, the new buffer hangs on that input net instead, so that
+# its sinks keep the number of stages of their neighbours: run 7's writer staging
+# registers, one stage deeper behind such a buffer, were the latest sinks of the die
+# (3.86 ns against a mean of 3.21 ns). Rounds repeat after UPDATE, which brings the
+# parasitics up to date. Returns the number of buffers.
+proc clock_slew_buffers {ports limit cell {update {estimate_parasitics -placement}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach round {1 2} {
+    set groups {}
+    foreach port $ports {
+      lassign [clock_tree $port] cells sinks
+      foreach pin $sinks {
+        if {[get_property [get_pins $pin] slew_max] <= $limit} continue
+        set split [string last / $pin]
+        set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+    if {![dict size $groups]} break
+    set earlier 0
+    dict for {net_name iterms} $groups {
+      set x 0
+      set y 0
+      set pins {}
+      foreach iterm $iterms {
+        lassign [iterm_point $iterm] px py
+        incr x $px
+        incr y $py
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [expr {$x / [llength $iterms] / double($dbu)}] [expr {$y / [llength $iterms] / double($dbu)}]] \
+        -buffer_name clock_slew_$round -net_name clock_slew_net_$round
+      # insert_buffer may number the name that it is given
+      set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+      set buffer [[$new_net getFirstOutput] getInst]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper eq "NULL" || [llength [$upper getITerms]] >= 8} continue
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $upper
+      incr earlier
+    }
+    puts "clock slew round $round: [dict size $groups] nets over $limit ns, $earlier buffers on the net above"
+    incr added [dict size $groups]
+    uplevel #0 $update
+  }
+  return $added
+}
+
+# Parasitics of the global routes brought up to date after clock buffers were added
+# between -start_incremental and this call; routing is then open for the next change.
+proc update_global_routes {} {
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
 }
 
 # Clock nets whose driver has more loads than Liberty's fanout limit of 8. The loads of

@@ -138,37 +138,7 @@ estimate_parasitics -placement
 # the typical corner against 150 ps (run 4). Sinks over the slow-corner bound get a
 # buffer beside them, one for each group on a net. Repeating every clock wire at 300 um
 # instead made the tree 0.7 ns later in places and cost 0.7 ns of setup.
-set slew_limit [dict get $clock sink_slew_ns]
-foreach round {1 2} {
-  set groups {}
-  foreach port {core_clk fab_clk smp_clk} {
-    lassign [clock_tree $port] cells sinks
-    foreach pin $sinks {
-      if {[get_property [get_pins $pin] slew_max] <= $slew_limit} continue
-      set split [string last / $pin]
-      set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
-      dict lappend groups [[$iterm getNet] getName] $iterm
-    }
-  }
-  if {![dict size $groups]} break
-  dict for {net_name iterms} $groups {
-    set x 0
-    set y 0
-    set pins {}
-    foreach iterm $iterms {
-      lassign [iterm_point $iterm] px py
-      incr x $px
-      incr y $py
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list [expr {$x / [llength $iterms] / double($dbu)}] [expr {$y / [llength $iterms] / double($dbu)}]] \
-      -buffer_name clock_slew_$round -net_name clock_slew_net_$round
-  }
-  puts "clock slew round $round: [dict size $groups] nets over $slew_limit ns"
-  estimate_parasitics -placement
-}
+puts "clock slew buffers: [clock_slew_buffers {core_clk fab_clk smp_clk} [dict get $clock sink_slew_ns] sg13g2_buf_8]"
 
 # Skew
 # The builder balances gated branches against free ones coarsely: on run 6 the

@@ -45,6 +45,25 @@ global_route -congestion_report_file $out/10_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_slack $out/10_route_global_early_timing.txt global_route
 
+# Clock slew and skew on the global routes
+# The tree stage judges both on straight wires, but the router takes the clock nets
+# round the macros: run 7's spread of 0.806 ns at the tree was 1.108 ns once routed,
+# and a register pushed across bank 6 from its leaf buffer saw 344 ps of clock slew at
+# the typical corner. Both steps of the tree stage run again here on the routes, each
+# change routed incrementally before the arrivals are measured again.
+set clock [settings clock]
+set skew_bounds [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] max_skew_ns]
+global_route -start_incremental
+puts "clock slew buffers on global routes: [clock_slew_buffers {core_clk fab_clk smp_clk} \
+  [dict get $clock sink_slew_ns] sg13g2_buf_8 update_global_routes]"
+puts "clock balance buffers on global routes: [balance_clock core_clk [dict get $skew_bounds core_clk] \
+  [dict get $clock balance_margin_ns] [dict get $clock balance_buffer] update_global_routes]"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_latency > $out/10_route_global_latency.txt
+write_slack $out/10_route_global_clock_timing.txt clock
+
 # Repair on the global routes
 # Only misses are repaired, since each round reroutes the nets that it touches. Hold
 # is repaired in capture and in shift, as after the tree.

@@ -26,7 +26,7 @@ $(OUT)/9_cts.odb: $(OUT)/9_cts.key
 cts: $(OUT)/9_cts.odb
 
 # Global routing, macro antenna cells and antenna repair
-$(OUT)/10_route_global.key: $(OUT)/9_cts.odb flow/route_global.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(SETTINGS) FORCE
+$(OUT)/10_route_global.key: $(OUT)/9_cts.odb flow/route_global.tcl $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(CLOCK_LIMITS) $(SETTINGS) FORCE
 	$(key)
 $(OUT)/10_route_global.odb: $(OUT)/10_route_global.key
 	$(call run,$(BACKEND_OPENROAD) flow/route_global.tcl,10_route_global)
