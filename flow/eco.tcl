@@ -1,6 +1,7 @@
 # Timing ECO on the routed database of trk_engine
-# ECO = setup: setup, then hold where it fails, at both corners.
-# ECO = hold:  hold at both corners, in capture and in shift.
+# ECO = setup: setup by sizing, then hold where it fails, at both corners.
+# ECO = hold:  the same, with hold repaired up to the hold margin, in capture and in
+#              shift.
 # ECO_IN and ECO_OUT name the stage databases. The result is kept only if no figure of
 # the comparison below is worse than the input's.
 source $::env(FLOW_DIR)/kit.tcl
@@ -143,15 +144,16 @@ proc snapshot {} {
 set before [snapshot]
 
 # Repair of the endpoints below the margin
+# Both kinds size for setup first: hold buffers and the rerouting round them move the
+# coupling on nearby setup paths, and run 7's hold ECO was refused for 7 ps of setup
+# that no repair in it had looked at.
 global_route -start_incremental
 set hold_margin [dict get $eco hold_margin_ns]
-if {$kind eq "setup"} {
-  if {[worst_slack -corner slow -max] < [dict get $eco setup_margin_ns]} {
-    repair_timing -setup -setup_margin [dict get $eco setup_margin_ns] \
-      -sequence [join [dict get $eco setup_moves] ,] -repair_tns [dict get $eco repair_tns_pct] \
-      -max_utilization [dict get $eco max_utilization_pct]
-  }
-  set hold_margin [dict get $eco setup_hold_margin_ns]
+if {$kind eq "setup"} { set hold_margin [dict get $eco setup_hold_margin_ns] }
+if {[worst_slack -corner slow -max] < [dict get $eco setup_margin_ns]} {
+  repair_timing -setup -setup_margin [dict get $eco setup_margin_ns] \
+    -sequence [join [dict get $eco setup_moves] ,] -repair_tns [dict get $eco repair_tns_pct] \
+    -max_utilization [dict get $eco max_utilization_pct]
 }
 foreach case {0 1} {
   set_case_analysis $case [get_ports {scan_en test_mode}]
