@@ -143,6 +143,31 @@ proc snapshot {} {
 }
 set before [snapshot]
 
+# A new buffer out again, its loads back on its input net. Returns 0 for any other
+# new cell.
+proc remove_new_buffer {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { lappend outputs [$iterm getNet] }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1 || [llength [[lindex $outputs 0] getBTerms]]} {
+    return 0
+  }
+  set input [lindex $inputs 0]
+  set output [lindex $outputs 0]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
 # Repair of the endpoints below the margin
 # Both kinds size for setup first: hold buffers and the rerouting round them move the
 # coupling on nearby setup paths, and run 7's hold ECO was refused for 7 ps of setup
@@ -155,13 +180,84 @@ if {[worst_slack -corner slow -max] < [dict get $eco setup_margin_ns]} {
     -sequence [join [dict get $eco setup_moves] ,] -repair_tns [dict get $eco repair_tns_pct] \
     -max_utilization [dict get $eco max_utilization_pct]
 }
+# The sizing reads the nets that it changes, and others with them, from the global
+# routes (see flow/eco.toml), so the extraction is read again for every net before hold
+# is judged. Sizing and pin swaps make no new net.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/${input}_$corner.spef
+}
+puts [format "after sizing, on the extraction: setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
+  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+
+# Hold by delay cells
+# repair_timing -hold judged run 7's hold on the same re-estimated wires and left the
+# fast corner's scan links as they were (-0.050 ns before and after). Each endpoint
+# below the margin instead gets one cell in front of it, on the extracted wires: the
+# smallest of a buffer and the three delay gates that brings its hold to the margin,
+# or the largest that keeps its setup slack at the guard (or at its own slack, where
+# that is lower). Rounds repeat for endpoints still short.
+proc hold_endpoints {margin} {
+  set pins [dict create]
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      dict set pins [get_full_name [$path_end pin]] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc fix_hold {margin guard cells rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set endpoints [hold_endpoints $margin]
+    set fixed 0
+    set short 0
+    set blocked 0
+    foreach name $endpoints {
+      set pin [get_pins $name]
+      set hold [get_property $pin slack_min]
+      if {$hold >= $margin} continue
+      set setup [get_property $pin slack_max]
+      set floor [expr {min($setup, $guard)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [iterm_point $iterm] x y
+      insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_delay -net_name hold_delay_net
+      set cell [[[$iterm getNet] getFirstOutput] getInst]
+      set chosen ""
+      foreach master $cells {
+        if {[[$cell getMaster] getName] ne $master} { replace_cell [get_cells [$cell getName]] $master }
+        if {[get_property $pin slack_max] < $floor} break
+        set chosen $master
+        if {[get_property $pin slack_min] >= $margin} break
+      }
+      if {$chosen eq ""} {
+        remove_new_buffer $cell
+        incr blocked
+        continue
+      }
+      if {[[$cell getMaster] getName] ne $chosen} { replace_cell [get_cells [$cell getName]] $chosen }
+      incr added
+      if {[get_property $pin slack_min] >= $margin} { incr fixed } else { incr short }
+    }
+    puts "hold round $round: [llength $endpoints] endpoints below $margin ns, $fixed mended, $short still short, $blocked left for setup"
+    if {!$short} break
+  }
+  return $added
+}
+
+set hold_cells [dict get $eco hold_cells]
 foreach case {0 1} {
   set_case_analysis $case [get_ports {scan_en test_mode}]
-  if {min([worst_slack -corner slow -min], [worst_slack -corner fast -min]) < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
-      -max_utilization [dict get $eco max_utilization_pct]
-  }
+  puts "hold cells, scan_en and test_mode at $case: [fix_hold $hold_margin [dict get $eco hold_setup_guard_ns] \
+    $hold_cells [dict get $eco hold_rounds]]"
 }
+puts [format "after hold, in this session: setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
+  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Test hook: ECO_TEST_DOWNSIZE=N takes the cells of the N worst setup paths down to
@@ -197,9 +293,17 @@ proc lock_far_cells {before current window} {
   set grown {}
   set movable [dict create]
   set reach 0
+  set kinds [dict create new 0 resized 0 moved 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange [dict get $current $name] 0 2]} {
+      if {![dict exists $before $name]} {
+        dict incr kinds new
+      } elseif {[lindex [dict get $before $name] 0] ne [lindex [dict get $current $name] 0]} {
+        dict incr kinds resized
+      } else {
+        dict incr kinds moved
+      }
       set box [$inst getBBox]
       lappend grown [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
                           [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
@@ -242,34 +346,10 @@ proc lock_far_cells {before current window} {
       lappend locked $inst
     }
   }
-  puts "legalization: [llength $grown] new or resized cells, [dict size $free] neighbours free, [llength $locked] cells locked"
+  puts "legalization: [llength $grown] new or resized cells ([dict get $kinds new] new, [dict get $kinds resized] resized, [dict get $kinds moved] moved only), [dict size $free] neighbours free, [llength $locked] cells locked"
   return $locked
 }
 
-# A new buffer out again, its loads back on its input net. Returns 0 for any other
-# new cell.
-proc remove_new_buffer {inst} {
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL"} continue
-    if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
-    if {[$iterm isOutputSignal]} { lappend outputs [$iterm getNet] }
-  }
-  if {[llength $inputs] != 1 || [llength $outputs] != 1 || [llength [[lindex $outputs 0] getBTerms]]} {
-    return 0
-  }
-  set input [lindex $inputs 0]
-  set output [lindex $outputs 0]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  return 1
-}
 
 # Cells that legalization moved further than the bound in x or in y from where the
 # repair put them
