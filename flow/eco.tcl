@@ -195,7 +195,9 @@ puts [format "after sizing, on the extraction: setup %.3f ns, hold %.3f ns slow,
 # below the margin instead gets one cell in front of it, on the extracted wires: the
 # smallest of a buffer and the three delay gates that brings its hold to the margin,
 # or the largest that keeps its setup slack at the guard (or at its own slack, where
-# that is lower). Rounds repeat for endpoints still short.
+# that is lower) and the endpoint's slew under the bound (or under its own slew, where
+# that is higher), since a delay gate is a weak driver and a macro input allows
+# 0.595 ns. Rounds repeat for endpoints still short.
 proc hold_endpoints {margin} {
   set pins [dict create]
   foreach corner {slow fast} {
@@ -207,7 +209,7 @@ proc hold_endpoints {margin} {
   return [dict keys $pins]
 }
 
-proc fix_hold {margin guard cells rounds} {
+proc fix_hold {margin guard slew_bound cells rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -222,6 +224,7 @@ proc fix_hold {margin guard cells rounds} {
       if {$hold >= $margin} continue
       set setup [get_property $pin slack_max]
       set floor [expr {min($setup, $guard)}]
+      set ceiling [expr {max([get_property $pin slew_max], $slew_bound)}]
       set iterm [sta::sta_to_db_pin $pin]
       lassign [iterm_point $iterm] x y
       insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
@@ -231,7 +234,7 @@ proc fix_hold {margin guard cells rounds} {
       set chosen ""
       foreach master $cells {
         if {[[$cell getMaster] getName] ne $master} { replace_cell [get_cells [$cell getName]] $master }
-        if {[get_property $pin slack_max] < $floor} break
+        if {[get_property $pin slack_max] < $floor || [get_property $pin slew_max] > $ceiling} break
         set chosen $master
         if {[get_property $pin slack_min] >= $margin} break
       }
@@ -254,6 +257,7 @@ set hold_cells [dict get $eco hold_cells]
 foreach case {0 1} {
   set_case_analysis $case [get_ports {scan_en test_mode}]
   puts "hold cells, scan_en and test_mode at $case: [fix_hold $hold_margin [dict get $eco hold_setup_guard_ns] \
+    [dict get $eco hold_slew_bound_ns] \
     $hold_cells [dict get $eco hold_rounds]]"
 }
 puts [format "after hold, in this session: setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
