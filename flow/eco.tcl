@@ -404,8 +404,11 @@ while 1 {
   # grid after the setup ECO).
   foreach inst [$block getInsts] {
     lassign [dict get $after_repair [$inst getName]] - x y - orient
-    if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
+    # The orientation goes first: setOrient keeps the origin, so a cell flipped after
+    # setLocation would leave its box a row height away (run 8's setup ECO: 24, then
+    # 38, then 55 cells counted as moved after each attempt).
     if {[$inst getOrient] ne $orient} { $inst setOrient $orient }
+    if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
   }
   set reach [expr {$window + $limit * $dbu}]
   set boxes {}
@@ -429,8 +432,8 @@ while 1 {
       lassign [dict get $before $name] master x y - orient
       if {[[$inst getMaster] getName] eq $master} continue
       $inst swapMaster [[ord::get_db] findMaster $master]
-      $inst setLocation $x $y
       $inst setOrient $orient
+      $inst setLocation $x $y
       incr reverted
     } elseif {[remove_new_buffer $inst]} {
       incr reverted
