@@ -175,19 +175,26 @@ proc remove_new_buffer {inst} {
 global_route -start_incremental
 set hold_margin [dict get $eco hold_margin_ns]
 if {$kind eq "setup"} { set hold_margin [dict get $eco setup_hold_margin_ns] }
-if {[worst_slack -corner slow -max] < [dict get $eco setup_margin_ns]} {
+# The sizing reads the nets that it changes, and others with them, from the global
+# routes (see flow/eco.toml), so the extraction is read again for every net after each
+# round, and rounds go on while setup on the extraction misses the target and the last
+# round gained. Sizing and pin swaps make no new net.
+set rounds 0
+set last [worst_slack -corner slow -max]
+while {$last < [dict get $eco setup_target_ns] && $rounds < [dict get $eco setup_rounds]} {
+  incr rounds
   repair_timing -setup -setup_margin [dict get $eco setup_margin_ns] \
     -sequence [join [dict get $eco setup_moves] ,] -repair_tns [dict get $eco repair_tns_pct] \
     -max_utilization [dict get $eco max_utilization_pct]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/${input}_$corner.spef
+  }
+  set now [worst_slack -corner slow -max]
+  puts [format "sizing round %d, on the extraction: setup %.3f ns (was %.3f ns), hold %.3f ns slow, %.3f ns fast" \
+    $rounds $now $last [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+  if {$now < $last + 0.005} break
+  set last $now
 }
-# The sizing reads the nets that it changes, and others with them, from the global
-# routes (see flow/eco.toml), so the extraction is read again for every net before hold
-# is judged. Sizing and pin swaps make no new net.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/${input}_$corner.spef
-}
-puts [format "after sizing, on the extraction: setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
-  [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
 # Hold by delay cells
 # repair_timing -hold judged run 7's hold on the same re-estimated wires and left the
