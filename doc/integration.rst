@@ -174,10 +174,12 @@ block's share is 2% of 1.08 V per rail at 1.25 times its peak-workload power, fr
 taps to the worst cell, which is 1.6% (17.3 mV) at the workload's own power. The chip
 must deliver each rail at the taps within its own share on top of that.
 
-On run 4 the workload drew 70.7 mW at the slow corner, about 65.5 mA per rail, or
-81.8 mA at 1.25 times. Sign-off measured 0.55% on ``VDD`` and 0.57% on ``VSS`` at
-70.7 mW, which is 0.69% and 0.71% at 1.25 times (runs/signoff_run4.rst). The tap map
-above gives each tap's share of the current.
+On run 7's setup ECO database, the last through a full sign-off run, the workload
+drew 73.45 mW at the slow corner, about 68 mA per rail. Sign-off measured a static
+drop of 0.575% on ``VDD`` and 0.625% on ``VSS`` at that power (runs/backend_run7.rst;
+run 4: 0.55% and 0.57% at 70.7 mW). The drop at 1.25 times the power has not been
+run; a resistive grid scales linearly, which gives an estimate of 0.72% and 0.78%.
+The tap map above, from the same run, gives each tap's share of the current.
 
 Scan
 ----

@@ -410,8 +410,12 @@ branch towards the late registers: the late bound is the arrival that 99.5% of t
 registers meet, and a gated group (then a single leaf net) whose earliest register
 is more than the bound less 0.05 ns ahead of it gets a buffer in front of its gate
 (or its leaf driver), while its latest register stays within the late bound. The
-registers over the late bound are those behind the buffers that mend clock slew at
-single sinks, and the bound is not met where they lie (runs/backend_run7.rst).
+buffers that mend clock slew at single sinks hang, where they can, on the net above
+the sinks' leaf driver, so that those sinks keep their neighbours' stage count. Both
+steps run again after the first global route on the routes' parasitics
+(flow/route_global.tcl), since the router takes the clock nets round the macros.
+On run 8 that took the routed spread from 1.106 to 0.733 ns at the slow corner; the
+bound is not met (runs/backend_run8.rst).
 
 ``core_clk`` insertion. The chip does not limit the insertion delay, because
 the port budgets count from the registers' mean arrival and the Liberty views

@@ -294,3 +294,88 @@ there. flow/eco.tcl now keeps each cell's orientation in its snapshot and restor
 with the location (and with a reverted cell's master), and the stage runs
 ``check_power_grid`` on both nets after legalization, so that such a database fails
 the stage. The corrected stage has not been run yet.
+
+The ECO stages again (second pass)
+----------------------------------
+
+With the orientation restored and the supply grid checked (commit c6d8642), and both
+kinds sizing for setup first at a 0.2 ns margin (commit 41b833c), ``make eco`` was run
+again on run 7's routed database (7 threads, cores 8 to 14). The first pass's files
+are kept apart in the build folder (``eco_v1/``).
+
+The setup ECO sized 40 cells up, swapped pins on 13 and added 17 hold buffers.
+Legalization needed five attempts, undoing 46 changes in all; the number of cells it
+counted as new or resized grew with each attempt (139, 275, 345, 378, 392, 416), which
+run 8 later traced to the order in which a cell's orientation and location were put
+back (runs/backend_run8.rst). 550 cells moved, the largest by 21.8 um; 1,640 nets were
+rerouted with no marker; ``check_power_grid`` passed on VDD and VSS.
+``12_eco_setup.txt``:
+
+==========================  ===============  ==============
+figure                      11_route_detail  12_eco_setup
+==========================  ===============  ==============
+setup, slow, func           -0.745 ns        -0.368 ns
+setup TNS                   -19.519 ns       -0.762 ns
+hold, slow, func            -0.233 ns        -0.173 ns
+hold, fast, func            -0.094 ns        -0.053 ns
+hold, slow, shift           -0.064 ns        +0.029 ns
+hold, fast, shift           -0.094 ns        -0.053 ns
+slew / load / fanout count  1 / 0 / 1        1 / 0 / 1
+antenna nets                0                0
+==========================  ===============  ==============
+
+Accepted. Against the first pass, setup TNS is far better (-0.762 against -2.859 ns)
+and WNS 28 ps worse.
+
+The hold ECO then stopped in legalization: after five attempts three hold buffers
+(``hold49566``, ``hold49583``, ``hold49657``) still lay beyond the 20 um bound. Its
+repair had reported hold mended with no buffer counted in its table, while 129 new
+cells were found in the database afterwards (a snapshot comparison in a separate
+session); run 8's ECO changes come from these two findings.
+
+The full sign-off of the setup ECO's database
+---------------------------------------------
+
+The setup ECO's database was filled, streamed and signed off in a folder of its own
+(``make signoff SIGNOFF_ARGS=--record`` with that folder as ``OUT``, 6 threads, cores 8
+to 13, 2 h 11 min; the folder's ``13_eco_hold.odb`` is a link to
+``12_eco_setup.odb``). It is the first full sign-off run since run 4, and wrote
+``runs/signoff.csv``. ``SIGNOFF FAIL``: 25 checks pass, slack, clocks and electrical
+stay open, and record failed only because its pending row was still in place.
+
+* Passed: design, size, structure, equiv, crossings, grid, antenna, placement, bench,
+  routing, macros, parasitics, coverage, corners, lvs, power (73.45 mW on the
+  workload), exceptions, constrained, sdc, gatesim (24 of 24), ir (0.575% VDD, 0.625%
+  VSS, against 1.6%), rtl, mutants, drc (3 of 3, 40 minutes of the run) and goals.
+* slack: setup -0.216 ns at the slow corner in func and bist on 2 of 20,167 endpoints
+  (``tap_pair[0]`` to lane 0's ``corr_i_0[15]``); hold -0.148 ns at the slow corner on
+  6 endpoints (bank 2's ``request_wdata[52]`` into its ``A_DIN[52]``), -0.039 ns at the
+  typical corner on 1 and -0.030 ns at the fast corner on 17 (``res_beat2`` into the
+  result buffer's ``beats``), in func, shift and bist.
+* electrical: ``A_DIN[6]`` of the state RAM at 0.623 ns against 0.595 ns, as before
+  the ECO.
+* clocks: port skew 0.618 ns against 0.5 ns (the writer's staging registers), and
+  clock slew 344 ps against 150 ps at the typical corner on 18 registers of bank 6, as
+  before the ECO.
+
+The make target's own checks were stopped after the sign-off run: the first of them
+began to rebuild synthesis in that folder, whose stage files are links into the run's
+build folder. They were run again with those files marked old (``make -k ...
+--old-file``), with the results below.
+
+* Passed: floorplan (33 of 33), scan shift on all ten chains, the four-state reset
+  (netlist and RTL), TopMetal2, and ``bist-final`` (every macro's March passes on the
+  final netlist). ``bist-final-stuck`` reads FAIL in BIST_MAP for bank 5 with its stuck
+  data bit and PASS for the other ten, as it must, and every other failure case fails
+  as it must (floorplan, clock, scan, reset, TopMetal2, current density, the views'
+  SDC read-back).
+* ``check-clock`` fails in every mode: core_clk register skew 1.106 ns at the slow
+  corner and 0.463 ns at the fast corner; eight macro leads under 0.6 ns, as before
+  the ECO.
+* ``check-current`` fails on sign-off's IR run of this database: 37 Metal1 VDD rail
+  pieces over 70% of the LEF limit at 1.25 times the workload's power, the worst
+  five at 79.8 to 84.2% in the north strip's top row (y = 1,791.72 um, x = 896 to
+  953 um); no via, strap or TopMetal1 piece over 28%. Run 4's files had passed at
+  61.1%. Which cells draw the current there was not read.
+* ``make pin-map`` was run on this database and its IR run: the pin order is unchanged
+  and the tap currents changed by up to 1.2 mA; ``check-pin-map`` then passes.

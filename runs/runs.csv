@@ -47,3 +47,11 @@ drt_run7,route_detail,,,,0,0,
 signoff_timing_run7_routed_no_eco,signoff --only timing,-0.588,-1.757,-0.208,0,0,
 eco_setup_run7,eco_setup (flow extraction),-0.340,-2.859,-0.105,,0,
 eco_hold_run7,eco_hold (flow extraction; rejected: setup 7 ps worse),-0.347,-2.751,-0.049,,0,
+eco_setup_run7_second,eco_setup (flow extraction),-0.368,-0.762,-0.173,,0,
+eco_hold_run7_second,eco_hold (stopped: 3 cells beyond the legalization bound),,,,,,
+signoff_full_run7_eco_setup,make signoff --record (SIGNOFF FAIL: slack clocks electrical open),-0.216,,-0.148,0,0,1816700
+cts_run8,cts,-0.377,-32.564,-0.210,,,
+grt_run8,global_route,-0.150,-0.382,0.046,0,,
+drt_run8,route_detail (flow extraction),-0.806,-8.203,-0.198,0,0,
+eco_setup_run8,eco_setup (flow extraction),-0.248,-0.837,-0.140,,0,
+eco_hold_run8,eco_hold (flow extraction; rejected: slow hold TNS 5 ps worse),-0.190,-0.239,-0.128,,0,
