@@ -209,3 +209,58 @@ remains, on the extracted wires: the normal accumulator's input group is early
 behind a clock-slew buffer is late (3.71 ns). The macro leads are set at the tree from
 straight-wire estimates and are not revisited on the routes; bank 2's shows that a
 macro clock gate far from its macro costs up to 0.4 ns of lead.
+
+The setup ECO again, with sizing rounds
+---------------------------------------
+
+After the sign-off figures above, the ECO stage was changed once more (commit 2319be7):
+the sizing runs in rounds, the extraction is read again after each, and rounds go on
+while setup on the extraction misses 0 ns and the round before gained at least 5 ps.
+The first setup ECO's files are kept apart in the build folder (``eco_first/``), and
+``12_eco_setup`` was made again from ``11_route_detail.odb`` (7 threads, cores 8 to
+14). Setup on the extraction after each round: -0.286 ns, -0.040 ns, +0.123 ns (the
+first round alone is the first pass's sizing). 40 hold cells followed, as before;
+legalization undid 11 changes and moved 128 cells; 496 nets were rerouted with no
+marker. ``12_eco_setup.txt``:
+
+==========================  ===============  ==============
+figure                      11_route_detail  12_eco_setup
+==========================  ===============  ==============
+setup, slow, func           -0.806 ns        -0.153 ns
+setup TNS                   -8.203 ns        -0.153 ns
+hold, slow, func            -0.198 ns        -0.144 ns
+hold TNS, slow, func        -0.912 ns        -0.295 ns
+hold, fast, func            -0.111 ns        -0.021 ns
+hold, slow, shift           -0.198 ns        +0.091 ns
+slew / load / fanout count  0 / 0 / 1        0 / 0 / 1
+antenna nets                0                0
+==========================  ===============  ==============
+
+Accepted. Against the first pass, setup is better (-0.153 against -0.248 ns, one
+endpoint left), hold a little worse at the slow corner (-0.144 against -0.140 ns) and
+at the fast corner (-0.021 against -0.011 ns). Setup after routing is again well
+below the session's reading on the extraction (+0.123 ns), since the rerouted nets'
+wires change.
+
+The slow hold misses of both passes sit on bank 2's data inputs, where the first
+pass's sign-off report shows no hold cell on the path: the session had mended them,
+so their cells were among those that legalization took out again beside the macro.
+
+Sign-off timing of the second setup ECO
+---------------------------------------
+
+Filled and streamed in a folder of its own as before (14 threads), then
+``signoff run --only equiv,size,slack,clocks,electrical,parasitics,corners`` (14 jobs;
+not a full run, and the views and the project's own checks were not run on it):
+
+* Setup is met in every mode and corner: +0.101 ns at the slow corner in func and
+  bist (first pass: -0.132 ns).
+* Hold misses: -0.118 ns at the slow corner on 3 endpoints (bank 2's ``A_DIN[55]``
+  and its neighbours), -0.020 ns at the typical corner on 2, and -0.004 ns at the fast
+  corner on one scan link (lane 1's ``q_term_2[21]`` into bank 4's ``rdata[2]``) in
+  func, shift and bist.
+* Clocks and electrical pass (33 of 34 and 28 of 29 items; the remaining item of each
+  is its pending row, which nothing fails under); equiv, size, parasitics and corners
+  pass.
+
+This is the current database of the project. runs/layout_run8.png is its picture.

@@ -55,3 +55,6 @@ grt_run8,global_route,-0.150,-0.382,0.046,0,,
 drt_run8,route_detail (flow extraction),-0.806,-8.203,-0.198,0,0,
 eco_setup_run8,eco_setup (flow extraction),-0.248,-0.837,-0.140,,0,
 eco_hold_run8,eco_hold (flow extraction; rejected: slow hold TNS 5 ps worse),-0.190,-0.239,-0.128,,0,
+signoff_timing_run8_eco_setup,signoff --only timing clocks electrical,-0.132,,-0.115,0,0,
+eco_setup_run8_rounds,eco_setup with sizing rounds (flow extraction),-0.153,-0.153,-0.144,,0,
+signoff_timing_run8_eco_setup_rounds,signoff --only timing clocks electrical,0.101,,-0.118,0,0,

@@ -14,11 +14,14 @@ The block holds 11 SRAM macros.
 was made for timing (runs/place_top_bit.rst). The current database is run 8
 (runs/backend_run8.rst): run 7's placement with the clock slew and balance redone on
 the global routes, routed with no markers and no antenna violations, and its setup
-ECO. Sign-off's timing of it (`--only`, not a full run) misses setup by 0.132 ns on 2
-endpoints and hold by 0.115 ns on 2 of bank 2's data inputs at the slow corner, and
-passes clocks (clock slew at the typical corner, port skew) and the electrical
-limits. The project's clock report still finds a core_clk skew of 0.733 ns against
-0.40 ns and seven macro leads under 0.6 ns. The last full `make signoff` ran on run
+ECO with sizing in rounds on the extracted wires. Sign-off's timing of it (`--only`,
+not a full run) meets setup in every mode and corner (+0.101 ns at the slow corner)
+and passes clocks (clock slew at the typical corner, port skew) and the electrical
+limits; hold misses by 0.118 ns at the slow corner on three of bank 2's data inputs,
+by 0.020 ns at the typical corner and by 0.004 ns at the fast corner on one scan
+link. The project's clock report still finds a core_clk skew of 0.733 ns against
+0.40 ns and seven macro leads under 0.6 ns (on the first setup ECO, whose tree is the
+same). The last full `make signoff` ran on run
 7's setup ECO (runs/backend_run7.rst): SIGNOFF FAIL with 25 checks passing (DRC, LVS,
 equivalence, gate simulation, IR among them) and slack, clocks and electrical open; it
 wrote `runs/signoff.csv`. Every open item is listed in `signoff/pending`.
@@ -31,7 +34,7 @@ specification's ceiling is twice the plan, 190,000 cells.
 ![Run 8, routed, setup ECO, filled](runs/layout_run8.png)
 
 The picture is made by `make picture-final` from the final DEF (here run 8's database
-after the setup ECO, filled): macros outlined, standard-cell density shaded, floorplan
+after the second setup ECO, filled): macros outlined, standard-cell density shaded, floorplan
 regions labelled. The capture channels between the bank pairs carry less logic than
 the columns round them.
 
@@ -39,7 +42,7 @@ the columns round them.
 
 Figures come from the commits up to this one. Run 8 is the current flow: the tree,
 global and detailed routing of commit 45e3004 on run 7's placement, and the setup ECO
-of commit 845dfa3 (runs/backend_run8.rst); its sign-off figures come from a
+of commit 2319be7 (runs/backend_run8.rst); its sign-off figures come from a
 `signoff run --only` of the timing, clock and electrical checks. Run 7 (flow files of
 commit a9a8a5a, setup ECO of commit 41b833c; runs/backend_run7.rst) went through the
 last full `make signoff SIGNOFF_ARGS=--record`. Run 4 is the frozen RTL of commit
@@ -62,14 +65,14 @@ d7fa5c9 (runs/signoff_run4.rst).
 | Setup on global routes, slow | WNS >= 0 before detailed routing | -0.150 ns, TNS -0.38 ns, wires at 1.12 x nominal (run 7: -0.166 ns) | run 8 |
 | Global routing overflow | 0 | 0 | run 8 |
 | Detailed routing markers, antennas | 0 | 0 and 0 | run 8 |
-| Setup, sign-off, func and bist, slow | WNS >= 0 | -0.132 ns on 2 of 20,167 endpoints (`res_ready` to the result buffer; `tap_pair` to lane 0) | run 8 setup ECO, sign-off timing only; run 7's full sign-off: -0.216 ns |
-| Hold, sign-off, every mode and corner | WNS >= 0 | -0.115 ns slow and -0.018 ns typical on 2 of bank 2's data inputs; fast met | run 8 setup ECO, sign-off timing only; run 7's full sign-off: -0.148 / -0.039 / -0.030 ns |
-| Macro pin slew and load | Liberty limits | none over | run 8 setup ECO, sign-off electrical; run 7: one input at 0.623 ns against 0.595 ns |
-| Clock slew, typical corner | at most 150 ps | within the limit on every sink; port skew within 0.5 ns | run 8 setup ECO, sign-off clocks; run 7: 344 ps on 18 sinks, port skew 0.618 ns |
-| core_clk register skew | at most 0.40 ns | 0.733 ns slow (`make check-clock`; run 7: 1.106 ns) | run 8 setup ECO |
-| smp_clk skew between the pockets | at most 0.20 ns | 0.148 ns | run 8 setup ECO, `make check-clock` |
-| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.405 to 0.855 ns (seven macros under 0.6) | run 8 setup ECO, `make check-clock` |
-| Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains) | run 8 setup ECO; run 7 setup ECO: all pass |
+| Setup, sign-off, func and bist, slow | WNS >= 0 | +0.101 ns, met in every mode and corner | run 8 second setup ECO, sign-off timing only; first pass -0.132 ns; run 7's full sign-off: -0.216 ns |
+| Hold, sign-off, every mode and corner | WNS >= 0 | -0.118 ns slow on 3 of bank 2's data inputs, -0.020 ns typical on 2, -0.004 ns fast on 1 scan link | run 8 second setup ECO, sign-off timing only; run 7's full sign-off: -0.148 / -0.039 / -0.030 ns |
+| Macro pin slew and load | Liberty limits | none over | run 8, both setup ECOs, sign-off electrical; run 7: one input at 0.623 ns against 0.595 ns |
+| Clock slew, typical corner | at most 150 ps | within the limit on every sink; port skew within 0.5 ns | run 8, both setup ECOs, sign-off clocks; run 7: 344 ps on 18 sinks, port skew 0.618 ns |
+| core_clk register skew | at most 0.40 ns | 0.733 ns slow (`make check-clock`; run 7: 1.106 ns) | run 8 first setup ECO |
+| smp_clk skew between the pockets | at most 0.20 ns | 0.148 ns | run 8 first setup ECO, `make check-clock` |
+| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.405 to 0.855 ns (seven macros under 0.6) | run 8 first setup ECO, `make check-clock` |
+| Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains) | run 8 first setup ECO; run 7 setup ECO: all pass |
 | Floorplan rules | pass | 33 of 33 | runs 7 and 8, setup ECO databases |
 | Netlist-to-RTL comparison | pass | pass (one register per word of the solver's file) | run 7's full sign-off |
 | DRC (kit deck), LVS | clean | both clean (macros black-boxed) | run 7's full sign-off |
@@ -131,9 +134,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
-  Each step's log is kept in `build/ci/`. A clean clone of commit c6d8642 passed all
-  seven steps in 11 min 37 s on 14 cores, with an empty HOME (the thread count is
-  fixed at 8); the later commit changes only a record.
+  Each step's log is kept in `build/ci/`. A clean clone of commit 76eb547 passed all
+  seven steps in 19 min 44 s pinned to 8 of the machine's 15 cores, with an empty HOME
+  (the thread count is fixed at 8; commit c6d8642 took 11 min 37 s on 14 cores); the
+  later commits change only records.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
@@ -162,21 +166,20 @@ and on run 7's setup ECO, in which DRC, LVS, routing, antennas, power, IR,
 equivalence, the netlist-to-RTL comparison and gate simulation of the final netlist
 pass; on run 6, the broadcast nets to the macros (planned trees, no buf_1 chains); on
 run 8, global routing within 0.15 ns of setup with no overflow, clean detailed
-routing, no slew, load or fanout violation at sign-off, clock slew at the typical
-corner and port skew within their limits; the run record `runs/signoff.csv`; the
+routing, setup met at sign-off in every mode and corner (timing only), no slew,
+load or fanout violation, clock slew at the typical corner and port skew within
+their limits; the run record `runs/signoff.csv`; the
 hand-off views, the pin order and tap map, BIST on the final netlist, and the
 integration notes.
 
 Open, all listed in `signoff/pending`:
 
-* Setup and hold after routing. Run 8's setup ECO misses setup by 0.132 ns on 2
-  endpoints at the slow corner (`res_ready` into the result buffer through a buf_1 and
-  a nand2_2; `tap_pair` to lane 0) and hold by 0.115 ns (slow) and 0.018 ns (typical)
-  on two of bank 2's data inputs, whose macro clock gate drives a long wire at 0.87 ns
-  of slew. The ECO stage now sizes on the extraction read again and mends hold with
-  one delay cell per endpoint; its hold round on run 8 was refused for 5 ps of
-  slow-corner hold TNS, since the slow misses were not mended after routing
-  (runs/backend_run8.rst).
+* Hold after routing. Run 8's second setup ECO meets setup at sign-off but misses
+  hold by 0.118 ns (slow) and 0.020 ns (typical) on bank 2's data inputs, whose macro
+  clock gate drives a long wire at 0.87 ns of slew, and by 0.004 ns (fast) on one
+  scan link. The ECO stage's hold cells for bank 2's inputs were taken out again by
+  its legalization beside the macro; its hold round on run 8 was refused for 5 ps of
+  slow-corner hold TNS (runs/backend_run8.rst).
 * Clocks: the core_clk register skew is 0.733 ns at the slow corner against the
   derived 0.40 ns (0.375 ns at the fast corner), and seven macro clock pins lead their
   channel registers by less than 0.6 ns. Four attempts are recorded in
