@@ -236,8 +236,8 @@ follows:
    windows.
 
 Register reads other than the table and state windows are answered during the run.
-The gate-level simulation of this sequence passes on run 4's final netlist
-(``test=bist``, runs/signoff_run4.rst).
+The gate-level simulation of this sequence passes on run 9's final netlist, with
+every macro's March run logged (``make bist-final``, runs/backend_run9.rst; the method is in runs/bist_final_netlist.rst).
 
 Hand-off views
 --------------
@@ -257,7 +257,8 @@ database, and ``make gds`` the layout.
    * - abstract
      - ``trk_engine.lef``
      - chip floorplan and routing. Metal1 to TopMetal1 are blocked over the whole
-       outline, and the ten TopMetal1 taps are the ``VDD`` and ``VSS`` pins
+       outline, and the ten TopMetal1 taps are the ``VDD`` and ``VSS`` pins. Every
+       signal pin carries its antenna areas (below)
    * - timing model, slow
      - ``trk_engine_slow.lib``
      - chip timing in ``func`` at 1.08 V and 125 C, setup and hold
@@ -285,6 +286,30 @@ must be timed flat, with the netlist, the parasitics of the corner and the mode'
 constraints. The parasitics are the kit's nominal extraction scaled by 1.12 (slow)
 and 0.88 (fast) on resistance and capacitance (``rc_scale`` in flow/kit.tcl), the
 spread that sign-off takes for the kit's rules.
+
+Antenna areas of the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's abstract writer gives a block's pins no antenna areas, so a chip router
+would see no gate behind them and would leave the gates inside the block unprotected
+from the chip's wires. flow/lef_antenna.py adds to each signal pin of the LEF, from
+the final database:
+
+* ``ANTENNAGATEAREA`` (model ``OXIDE1``): the gate area of the cell inputs on the
+  pin's net. On run 9 each read input drives one buffer or hold delay cell, and 32 of
+  them also an antenna cell. The ten inputs that the block reads nowhere
+  (``ahb_haddr[1:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_htrans[0]``) have
+  no gate area.
+* ``ANTENNADIFFAREA``: the diffusion on the net, that is the output driver of each
+  output pin and any antenna cell.
+* ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer: the block's
+  own wire and via cuts on the net, which the chip's wire on the same layers adds to.
+
+The areas are in square microns and count every layer of each cell's own LEF
+statement. ``make views`` reads the annotated view back as a library and fails
+unless every pin carries the areas that the database gives. The chip's antenna repair
+should treat the pins as gates of these areas. The block itself is free of antenna
+violations at sign-off (the ``antenna`` item and the kit's antenna deck in ``drc``).
 
 Estimates
 ---------

@@ -58,11 +58,13 @@ close $file
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  # The abstract goes to the build folder first: flow/lef_antenna.py adds the pins'
+  # antenna areas and writes the view (make/views.mk).
+  write_abstract_lef -bloat_occupied_layers $out/abstract.lef
 
   # Every signal pin and every supply tap of the database must be a pin or port of the
   # abstract, because the chip's straps drop in at the taps.
-  set lef [read [open $views/$top.lef]]
+  set lef [read [open $out/abstract.lef]]
   set lef_pins [regexp -all -line {^  PIN } $lef]
   set ports [llength [$block getBTerms]]
   if {$lef_pins != $ports} { error "$top.lef has $lef_pins pins, the database $ports ports" }

@@ -1,6 +1,6 @@
 # Hand-off views, pin order and tap map
 
-.PHONY: views check-views-sdc-fails pin-map check-pin-map check-pin-map-fails
+.PHONY: views check-views-sdc-fails check-views-lef-fails pin-map check-pin-map check-pin-map-fails
 .PRECIOUS: $(OUT)/views_%.key $(OUT)/sdc_%.key
 
 # Parasitics and timing model, one session a corner
@@ -14,11 +14,34 @@ $(VIEWS)/$(TOP)_%.spef: $(OUT)/views_%.key
 # Written by the same session after the parasitics. The key is a prerequisite of the
 # parasitics alone, since make remakes every further target of a key whose recipe ran,
 # even when the key stayed the same.
-VIEWS_ONCE := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v
+VIEWS_ONCE := $(OUT)/abstract.lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef
 	@test -s $@ || { echo "$@ is missing: remove $< so that the $* session runs again"; exit 1; }
 $(VIEWS_ONCE): $(VIEWS)/$(TOP)_slow.spef
 	@test -s $@ || { echo "$@ is missing: remove $< so that the slow session runs again"; exit 1; }
+
+# The abstract with the antenna areas of its signal pins, read back and compared with
+# the database before it replaces the view
+VIEWS_TECH_LEF := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+LEF_ANTENNA = timeout $(STAGE_TIMEOUT) $(BACKEND_PIN) $(OPENROAD_PYTHON) flow/lef_antenna.py \
+  --odb $(OUT)/final.odb --tech $(VIEWS_TECH_LEF)
+$(OUT)/views_lef.key: $(OUT)/abstract.lef $(OUT)/final.odb flow/lef_antenna.py FORCE
+	$(key)
+$(VIEWS)/$(TOP).lef: $(OUT)/views_lef.key
+	@cp $(OUT)/abstract.lef $@.new
+	$(call run,$(LEF_ANTENNA) --lef $@.new --check $@.new,views_lef)
+	@mv $@.new $@
+
+# A copy of the view with one pin's gate area doubled must fail the read-back
+check-views-lef-fails: $(VIEWS)/$(TOP).lef
+	@mkdir -p $(VIEWS_FAILS)
+	@awk '!done && /ANTENNAGATEAREA/ { $$2 = 2 * $$2; done = 1; $$0 = "    " $$0 } { print }' $< > $(VIEWS_FAILS)/gate_area.lef
+	@if cmp -s $< $(VIEWS_FAILS)/gate_area.lef; then echo "the altered copy equals the view"; exit 1; fi
+	@if $(LEF_ANTENNA) --check $(VIEWS_FAILS)/gate_area.lef > $(VIEWS_FAILS)/gate_area.log 2>&1; then \
+	  echo "the antenna read-back passed a doubled gate area"; exit 1; \
+	elif grep -q "^FAIL .*: gate" $(VIEWS_FAILS)/gate_area.log; then \
+	  grep "^FAIL" $(VIEWS_FAILS)/gate_area.log; echo "the antenna read-back failed the doubled gate area, as it must"; \
+	else tail -30 $(VIEWS_FAILS)/gate_area.log; exit 1; fi
 
 # Constraints per mode, read back in OpenSTA with only the netlist and Liberty
 SDC_READBACK = timeout $(STAGE_TIMEOUT) $(BACKEND_PIN) sta -no_init -no_splash -exit flow/views_sdc.tcl
@@ -28,7 +51,7 @@ $(VIEWS)/$(TOP)_%.sdc: $(OUT)/sdc_%.key
 	$(call run,MODE=$* $(BACKEND_OPENROAD) flow/views_sdc.tcl,views_sdc_$*)
 	$(call run,READBACK=$@ $(SDC_READBACK),views_sdc_$*_readback)
 
-VIEW_FILES := $(VIEWS_ONCE) \
+VIEW_FILES := $(VIEWS_ONCE) $(VIEWS)/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(OUT)/final.gds
 views: $(VIEW_FILES)
