@@ -179,6 +179,22 @@ it; ``signoff run --only lock`` in the main checkout passed 2 of 2). A second re
 run's figures (8 jobs, cores 7 to 14, out folder ``build/signoff/release2``), had
 passed design, size, structure, equiv, bench, placement and coverage when this record
 was written, and did not finish before the session's end.
+
+A third release run, from a clean checkout of commit b9af513 (``runs/signoff.csv``
+from the record run), on the same build with 14 jobs (out folder
+``build/signoff/release3``), gave the release verdict::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        63 of 63 items passed, 721 s
+   PASS  clocks       33 of 33 items passed, 1104 s
+   PASS  drc          3 of 3 items passed, 1693 s
+   PASS  lvs          12 of 12 items passed, 1719 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS trk_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(excerpt; every other check passed as well). It took 29 min. Its figures equal the
+record run's: setup +0.134 ns, hold +0.013 ns, 73.543 mW, 62,389 timed endpoints.
+
 Figures from the first release run's report, equal to the record run's:
 
 =====================================  ==========================================

@@ -19,19 +19,27 @@ come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit ea4
 same build, and from the project's own checks on it.
 
 **Status: not signed off.** The sign-off command gives **SIGNOFF PASS** for
-`trk_engine` on run 9: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
-commit ea479c4 passed all 28 of its checks (lock, frozen, rebuilt, levels, faults and
-record not applicable), setup and hold in every mode and corner, clocks, electrical
-limits, DRC with the kit's extra decks, LVS, IR, power, equivalence, the
-netlist-to-RTL comparison, gate simulation, bench, coverage and mutants among them,
-and wrote `runs/signoff.csv`. The release run (`--release`) on the same build, started beside it,
-failed only its `record` item, since `runs/signoff.csv` still held run 7's setup
-figure while it ran; a second release run on commit 65baec1, which holds run 9's
-figures, had not finished at this commit. The project's clock report
-is the one row left in `signoff/pending` (core_clk register skew 0.740 ns against the
-derived 0.40 ns, seven macro clock leads under 0.6 ns). The same `make signoff` ran
-every own check after the sign-off command, and all passed but that one, so it ended
-with `make signoff failed: check-clock`, and the block is not signed off.
+`trk_engine` on run 9, and the project's clock report still fails, so by the
+release rule (a row in `signoff/pending` means not signed off) the block is not
+signed off.
+
+* `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit ea479c4 passed
+  all 28 of the sign-off command's checks (lock, frozen, rebuilt, levels, faults and
+  record not applicable): setup and hold in every mode and corner, clocks, electrical
+  limits, DRC with the kit's extra decks, LVS, IR, power, equivalence, the
+  netlist-to-RTL comparison, gate simulation, bench, coverage and mutants among them.
+  It wrote `runs/signoff.csv`.
+* `signoff run signoff/trk_engine.toml --release` on the same build, from a clean
+  checkout of commit b9af513 (which holds that record), gave **SIGNOFF PASS** with
+  30 checks passed, `lock` and `record` included (frozen, rebuilt, levels and faults
+  not applicable), in 29 min with 14 jobs. An earlier release run on the same build
+  had failed only `record`, because `runs/signoff.csv` then still held run 7's
+  figures.
+* The project's clock report is the one row left in `signoff/pending`: core_clk
+  register skew 0.740 ns against the derived 0.40 ns, and seven macro clock leads
+  under 0.6 ns. The same `make signoff` ran every own check after the sign-off
+  command. All passed but that one, so it ended with `make signoff failed:
+  check-clock`.
 
 The planned size is 95,000 cells, the count that synthesis gives with two lanes. The
 customer's first estimate of 32,000 was corrected at trial synthesis, since two lanes
@@ -125,11 +133,14 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   `make signoff SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`.
   A whole run took 2 h 11 min on run 7's setup ECO database with 6 jobs, and the kit's
   extra DRC decks finished last. The release run (`--release`), which leaves those
-  decks out above 10,000 cells, took 60 min on run 9 with 6 jobs.
+  decks out above 10,000 cells, took 60 min on run 9 with 6 jobs and 29 min with 14.
   `make ir-final` solves the final grid at the workload's power and at 1.25 times it,
   with the activity of sign-off's gate-level run.
 * `make views` writes the hand-off views into `build/trk_engine/views/`: the LEF
-  abstract with the five TopMetal1 taps of each rail as supply ports, Liberty models at
+  abstract with the five TopMetal1 taps of each rail as supply ports and the antenna
+  areas of every signal pin (flow/lef_antenna.py, read back and compared with the
+  database; `make check-views-lef-fails` shows the comparison failing an altered
+  copy), Liberty models at
   the slow and fast corners (each written in a session with only its corner loaded),
   SPEF per corner, the final netlist with and without fill and antenna cells, and the
   SDC of each mode, read back alone in plain OpenSTA. The GDS is `build/trk_engine/final.gds`.
@@ -162,6 +173,7 @@ The project's own checks, each with a target that shows it failing on a bad inpu
 | static drop per rail at the workload's power and at 1.25 times it | `ir-final` | `ir-final-fails` |
 | pin order and supply tap map against the layout | `check-pin-map` | `check-pin-map-fails` |
 | each written SDC stands alone | part of `make views` | `check-views-sdc-fails` |
+| the abstract's pin antenna areas equal the database's | part of `make views` | `check-views-lef-fails` |
 | BIST March on the final netlist | `bist-final` | `bist-final-stuck` |
 
 No SDC sets `set_max_transition -clock_path`, so there is no clock-pin slew check of
@@ -179,7 +191,7 @@ sign-off in every mode and corner, no slew, load or fanout violation, clock slew
 the typical corner and port skew within their limits, DRC and LVS clean, static drop and current density
 within their limits at 1.25 times the workload's power, BIST on the final netlist,
 and the scan, reset, TopMetal2, floorplan and pin-map checks on the final layout; the run record
-`runs/signoff.csv`; the hand-off views, the pin order and tap map, and the
+`runs/signoff.csv` and the release run's SIGNOFF PASS on it; the hand-off views, the pin order and tap map, and the
 integration notes.
 
 Open:
@@ -190,11 +202,6 @@ Open:
   are recorded in runs/backend_run6.rst to runs/backend_run8.rst. Setup and hold meet
   at sign-off with this tree. Bank 2's macro clock gate drives a long wire to its
   macro, which the tree stage's slew buffers do not shorten.
-* The release verdict on run 9's recorded figures. The first release run failed only
-  `record`, because `runs/signoff.csv` still held run 7's figures, and passed every
-  other check. The second, on commit 65baec1, had passed design, size, structure,
-  equivalence, bench, placement and coverage when this commit was made, and did not
-  finish.
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
   phase while `fab_rst_n` is asserted, so a NONSEQ seen in reset gets a zero-wait OKAY
   and is not performed. It is safe because AMBA requires masters to drive IDLE in
