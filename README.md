@@ -63,6 +63,17 @@ figures are those of the release run on the same build. The project's own checks
 final database. Earlier runs are named where a figure comes from them: run 4 is the
 frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
 
+The release layout was built stage by stage, not in one `make` from an empty folder:
+synthesis to placement on the flow files of commit a9a8a5a (run 7), the clock tree
+and routing on those of commit 45e3004 (run 8), and the ECO and rail via stages on
+those of commit c7fa5ba (run 9). Between a9a8a5a and the release, the files that the
+placement stages read changed only in flow/backend.tcl, by procedures of the clock
+tree and global routing stages that placement does not call (`clock_slew_buffers`,
+`update_global_routes`, and an optional argument of `balance_clock` whose default
+keeps the old call). The placement stages' keys hash the whole file, so a `make` on
+an empty build folder reruns every stage; at the fixed thread count it is expected to
+give the same placement, but that rebuild has not been run (it takes about ten hours).
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cycles per channel-iteration | at most 400 | 369 | bench `test=workload`, sign-off |
