@@ -182,7 +182,8 @@ scaled until the total power is 1.25 times as high) gives 0.625% and 0.680% at t
 0.826% on ``VSS`` at 1.25 times it (92.78 mW), against the 2% bound. The tap map above, from sign-off's IR run, gives each tap's share of the
 current. At 1.25 times the power the worst current density is 62.4% of the LEF limit,
 on a Metal1 ``VDD`` rail piece in the north strip's top row (``make check-current``);
-every strap and via stays under 28%.
+every strap and via stays under 28%. runs/supply_run9.rst gives the tools' lines and
+the worst place on each layer.
 
 Scan
 ----

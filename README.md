@@ -106,6 +106,9 @@ give the same placement, but that rebuild has not been run (it takes about ten h
 | Static IR drop at 1.25 x the workload's power | 2% per rail | 0.778% VDD / 0.826% VSS at 92.78 mW | `make ir-final` on run 9 |
 | Current density at 1.25 x workload power | 70% of the LEF limit | 62.4% worst, on a Metal1 VDD rail piece in the north strip's top row; every strap and via under 28% | `make check-current` on sign-off's IR run (record run) |
 
+The supply figures, the workload's activity and the worst strap, rail and via of each
+layer are recorded in runs/supply_run9.rst.
+
 ## Layout of the repository
 
 | Folder | Contents |
