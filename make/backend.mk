@@ -2,7 +2,7 @@ BACKEND_SETTINGS := flow/backend.toml
 CLOCK_LIMITS := flow/clock_limits.toml
 # Clock tree, routing, GDS, hand-off views and the clock check
 
-.PHONY: cts route_global route_detail eco rail_vias final gds views check-clock check-clock-fails
+.PHONY: cts route_global route_detail eco rail_vias final gds views check-clock check-clock-fails clock-spread
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 BACKEND_TCL := flow/kit.tcl flow/backend.tcl
@@ -83,6 +83,12 @@ $(OUT)/clock/%.txt: $(OUT)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$
 	  $(BACKEND_OPENROAD) flow/clock_report.tcl,clock/$*)
 check-clock: $(CLOCK_REPORTS)
 	@cat $(CLOCK_REPORTS)
+
+# Spread of core_clk's register arrivals, with the units outside the skew bound (a
+# diagnosis of check-clock's skew, which passes or fails nothing)
+clock-spread: $(OUT)/final.odb $(VIEWS)/$(TOP)_slow.spef flow/clock_spread.tcl $(CLOCK_LIMITS)
+	$(call run,$(BACKEND_OPENROAD) flow/clock_spread.tcl,clock/spread)
+	@grep -E "^(core_clk|stages|window|early|late) " $(OUT)/clock/spread.log
 
 # The same report against a settings file with an impossible skew bound must fail
 check-clock-fails: $(OUT)/final.odb $(VIEWS)/$(TOP)_slow.spef

@@ -221,6 +221,24 @@ build folder as ``OUT`` before ``make signoff`` reached them:
   0.404 ns, bank 3 0.477 ns, bank 7 0.502 ns, bank 1 0.504 ns, lane 1's shape RAM
   0.531 ns, bank 2 0.588 ns, bank 4 0.590 ns); fab_clk 0.115 ns and smp_clk 0.150 ns
   within their bounds. The tree is run 8's. Setup and hold meet at sign-off with it.
+* ``make clock-spread`` (flow/clock_spread.tcl, a diagnosis that passes or fails
+  nothing) on the same database and slow-corner parasitics, in func::
+
+     core_clk registers 9009 min 2.974 p1 3.052 p5 3.124 median 3.240 p95 3.487 p99 3.657 max 3.714
+     window 0.40 ns holds 8466 of 9009 registers, 3.109 to 3.508 ns; 543 outside
+     early u_iter_sched.u_normal_acc registers 160
+     early u_iter_sched.u_phase_gen registers 71
+     late u_corr_store.g_bank.u_bank registers 154
+     late u_corr_store.g_bank registers 53
+     late u_iter_sched.g_lane.u_lane.u_shape registers 33
+
+  (excerpt). Every register sits 19 to 25 stages below the port, 21 for most (5,659),
+  with a mean insertion of 3.27 ns, so the skew is 23% of the insertion. The bulk of
+  the tree meets the bound; two tails break it: the accumulator's and phase
+  generator's registers in the middle of the die come early, and the bank registers
+  beside the macros late. A fifth attempt would move those groups by buffers at
+  their gates on the routed database, or cut the insertion itself by a trunk on the
+  upper metals with fewer repeaters. Neither was run.
 * ``make check-current`` on sign-off's IR run: pass, 1,458,418 segments and vias, worst
   62.4% of the limit at 1.25 times, on the Metal1 ``VDD`` rail at y = 1,791.72 um
   (x = 935.5 um), as the diagnosis above gave. Worst per layer: Metal4 17.5%, Metal5
