@@ -150,6 +150,8 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   decks out above 10,000 cells, took 60 min on run 9 with 6 jobs and 29 min with 14.
   `make ir-final` solves the final grid at the workload's power and at 1.25 times it,
   with the activity of sign-off's gate-level run.
+  `make clock-spread` lists core_clk's register arrivals on the final database and
+  the units outside the skew bound (a diagnosis, no check).
 * `make views` writes the hand-off views into `build/trk_engine/views/`: the LEF
   abstract with the five TopMetal1 taps of each rail as supply ports and the antenna
   areas of every signal pin (flow/lef_antenna.py, read back and compared with the
@@ -215,7 +217,11 @@ Open:
   their channel registers by less than 0.6 ns (worst bank 6, 0.404 ns). Four attempts
   are recorded in runs/backend_run6.rst to runs/backend_run8.rst. Setup and hold meet
   at sign-off with this tree. Bank 2's macro clock gate drives a long wire to its
-  macro, which the tree stage's slew buffers do not shorten.
+  macro, which the tree stage's slew buffers do not shorten. `make clock-spread`
+  shows where the skew comes from: 8,466 of the 9,009 registers fit in one 0.40 ns
+  window, and the tails are the accumulator's and phase generator's registers
+  (early) and the bank registers beside the macros (late), all 19 to 25 stages below
+  the port (runs/backend_run9.rst).
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
   phase while `fab_rst_n` is asserted, so a NONSEQ seen in reset gets a zero-wait OKAY
   and is not performed. It is safe because AMBA requires masters to drive IDLE in
