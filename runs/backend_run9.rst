@@ -255,3 +255,29 @@ build folder as ``OUT`` before ``make signoff`` reached them:
   they must.
 * The failure cases check-floorplan-fails, check-clock-fails, checks-fails,
   check-views-sdc-fails and bist-final-stuck fail their bad inputs as they must.
+
+Rebuild from an empty build folder
+----------------------------------
+
+A worktree of commit ddf0987 with an empty build folder ran
+``make build/trk_engine/final.odb THREADS=8`` (cores 0 to 7), and every stage's output
+was compared with ``cmp`` against the release build:
+
+* ``1_synth.v`` and ``2_scan.odb`` to ``11_route_detail.odb``: equal byte for byte,
+  ``8_place_detail.def`` too, and the stage keys equal. Synthesis to detailed
+  placement took 21 min, the tree 7 min, global routing 26 min and detailed routing
+  87 min.
+* ``12_eco_setup.odb`` at 8 threads differed: the release build's ECO stages ran at
+  7 threads, and the legalization's second pass then failed on 7 cells instead of 5.
+  The stage was run again at ``THREADS=7`` (cores 0 to 6). Its sizing, hold cells and
+  legalization then matched the release build's line for line (244 cells changed,
+  153 moved, 7 changes undone, 1,113 nets to reroute, every one of the 129,573
+  instances at the same place and orientation), but the incremental global routing
+  gave 971,530 guides against 971,523, and 226 nets were routed differently. On the
+  flow's extraction (``12_eco_setup.txt``): setup -0.150 ns against -0.147 ns, slow
+  hold TNS -0.011 ns against -0.009 ns, every other figure equal.
+
+The cause of the routing difference was not found. The thread count and every input
+were the same, so the ECO stage's incremental routing does not repeat exactly on
+this build of OpenROAD. A rebuild therefore reproduces the release layout up to the
+routes of the ECO stages, and its result needs its own sign-off run.

@@ -65,14 +65,18 @@ frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
 
 The release layout was built stage by stage, not in one `make` from an empty folder:
 synthesis to placement on the flow files of commit a9a8a5a (run 7), the clock tree
-and routing on those of commit 45e3004 (run 8), and the ECO and rail via stages on
-those of commit c7fa5ba (run 9). Between a9a8a5a and the release, the files that the
-placement stages read changed only in flow/backend.tcl, by procedures of the clock
-tree and global routing stages that placement does not call (`clock_slew_buffers`,
-`update_global_routes`, and an optional argument of `balance_clock` whose default
-keeps the old call). The placement stages' keys hash the whole file, so a `make` on
-an empty build folder reruns every stage; at the fixed thread count it is expected to
-give the same placement, but that rebuild has not been run (it takes about ten hours).
+and routing on those of commit 45e3004 (run 8), both at `THREADS=8`, and the ECO
+stages on those of commit c7fa5ba (run 9) at `THREADS=7`, then the rail via stage.
+The thread count is not part of a stage's key, so `make` does not rerun a stage when
+only `THREADS` changes; a stage repeats exactly only at the thread count that made it.
+A `make` on an empty build folder of commit ddf0987 (`THREADS=8` to detailed routing,
+then `THREADS=7`) rebuilt every database through `11_route_detail.odb` byte for byte
+equal to the release build's. The setup ECO stage then made the same cell changes
+(244 cells, 153 moved, every instance at the same place and orientation), but its
+incremental routing took 226 of the 126,039 nets on other routes (971,530 guides
+against 971,523): its slack on the flow's extraction was -0.150 ns against -0.147 ns.
+So a rebuild gives the release layout up to the routes of the ECO stages, and such a
+layout needs its own sign-off run (runs/backend_run9.rst, rebuild).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -222,6 +226,12 @@ Open:
   window, and the tails are the accumulator's and phase generator's registers
   (early) and the bank registers beside the macros (late), all 19 to 25 stages below
   the port (runs/backend_run9.rst).
+* A weakness of the flow: the ECO stages' incremental routing does not repeat
+  exactly. A rebuild from an empty build folder gave every database through
+  detailed routing byte for byte, and the same ECO cell changes, but 226 nets routed
+  differently (setup -0.150 ns against -0.147 ns on the flow's extraction). The
+  thread count is also not part of the stage keys. A rebuilt layout needs its own
+  sign-off run.
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
   phase while `fab_rst_n` is asserted, so a NONSEQ seen in reset gets a zero-wait OKAY
   and is not performed. It is safe because AMBA requires masters to drive IDLE in
