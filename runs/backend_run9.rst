@@ -277,6 +277,13 @@ was compared with ``cmp`` against the release build:
   flow's extraction (``12_eco_setup.txt``): setup -0.150 ns against -0.147 ns, slow
   hold TNS -0.011 ns against -0.009 ns, every other figure equal.
 
+The hold ECO stage then ran at 7 threads on that result (``13_eco_hold.txt``):
+1,263 cells changed against the release build's 1,262, 88 changes undone against 86.
+On the flow's extraction: setup -0.120 ns against -0.100 ns, fast hold -0.009 ns
+against -0.008 ns, slow hold +0.039 ns against +0.038 ns, no slew, load or antenna
+miss. The release build's -0.100 ns read +0.134 ns at sign-off; the rebuilt layout
+was not signed off.
+
 The cause of the routing difference was not found. The thread count and every input
 were the same, so the ECO stage's incremental routing does not repeat exactly on
 this build of OpenROAD. A rebuild therefore reproduces the release layout up to the

@@ -64,3 +64,4 @@ eco_hold_run9,eco_hold (flow extraction),-0.100,-0.100,-0.008,,0,
 signoff_release_run9,signoff --release (every check; fails only record: runs/signoff.csv held run 7),0.134,,0.013,0,0,
 signoff_release3_run9,signoff --release (every check; clean checkout b9af513),0.134,,0.013,0,0,
 rebuild_run9_eco_setup,eco_setup (flow extraction; empty build folder rebuild of ddf0987 at 7 threads),-0.150,-0.150,-0.020,,0,
+rebuild_run9_eco_hold,eco_hold (flow extraction; empty build folder rebuild of ddf0987 at 7 threads),-0.120,-0.120,-0.009,,0,

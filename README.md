@@ -74,7 +74,8 @@ then `THREADS=7`) rebuilt every database through `11_route_detail.odb` byte for 
 equal to the release build's. The setup ECO stage then made the same cell changes
 (244 cells, 153 moved, every instance at the same place and orientation), but its
 incremental routing took 226 of the 126,039 nets on other routes (971,530 guides
-against 971,523): its slack on the flow's extraction was -0.150 ns against -0.147 ns.
+against 971,523): its slack on the flow's extraction was -0.150 ns against -0.147 ns,
+and -0.120 ns against -0.100 ns after the hold ECO.
 So a rebuild gives the release layout up to the routes of the ECO stages, and such a
 layout needs its own sign-off run (runs/backend_run9.rst, rebuild).
 
@@ -229,7 +230,8 @@ Open:
 * A weakness of the flow: the ECO stages' incremental routing does not repeat
   exactly. A rebuild from an empty build folder gave every database through
   detailed routing byte for byte, and the same ECO cell changes, but 226 nets routed
-  differently (setup -0.150 ns against -0.147 ns on the flow's extraction). The
+  differently (setup -0.150 ns against -0.147 ns on the flow's extraction), and
+  after the hold ECO -0.120 ns against -0.100 ns. The
   thread count is also not part of the stage keys. A rebuilt layout needs its own
   sign-off run.
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
