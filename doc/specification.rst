@@ -422,8 +422,15 @@ wires on Metal2 and Metal3 and the registers spread from 2.31 to 3.98 ns. Global
 routing therefore keeps every clock net above the leaves on Metal4 and Metal5
 (``set_routing_layers -clock``), which took the same tree to 1.73 to 2.31 ns before
 any balance. The trunk and branch nets also get the rule ``clock_trunk``, 0.40 um wide
-at 0.42 um spacing on those layers (twice the minimum), which halves their resistance
-and their coupling to neighbours.
+at 0.42 um spacing on those layers (twice the minimum), which halves their coupling to
+neighbours. The width would halve their resistance too, but the extraction does not
+see it: its rules (the kit's, which sign-off also reads) hold one width a layer, so a
+wire under the rule is read at its layer's resistance per length, the figure that the
+repeater spacing above is derived with. The global routes' estimate does halve it, and
+on run 10's trial e it put the east branches 0.17 ns earlier than the extraction of
+the same routes in detail did; global routing therefore estimates every wire with the
+rule lifted (flow/route_global.tcl), which brought the arrivals within 0.07 ns of the
+extraction's.
 
 Gate groups. ``sg13g2_slgcp_1``, the only scan clock gate, drives 4.35 ns per pF, so it
 must drive nothing but the root buffer of its leaf tree beside it. A gate serves at
@@ -457,8 +464,19 @@ Expected insertion. Port and root take about 0.15 ns, the four trunk segments ab
 0.35 ns, about 2.1 ns at the slow corner in all, against run 9's mean of 3.27 ns over
 19 to 25 stages. Run 10 measured a mean of 2.21 ns on the placement estimate and
 2.06 ns on its global routes (trial f). The residual spread comes from groups of different size
-and span, a few tenths of a nanosecond, and the balance below delays the early groups
+and span, a few tenths of a nanosecond, and the balance delays the early groups
 towards the latest one.
+
+Balance. After the tree stage, and again on the global routes, every gate group and
+then every leaf net whose earliest register is more than the skew bound less a margin
+ahead of the latest register gets an ``sg13g2_buf_2`` in front, as long as its own
+latest register stays within the late bound, in rounds until none is left
+(flow/clock_tree.tcl, settings in flow/clock_tree.toml). A branch that needs less than
+one buffer's least delay, about 0.06 ns, is left as it is, so the spread after the
+balance can reach the bound less the margin plus 0.06 ns. With a margin of 0.05 ns that
+is 0.41 ns, and trial f ended at 0.408 ns on its global routes. The margin is 0.10 ns,
+which leaves the spread at 0.36 ns at most on the global routes and 0.04 ns for the
+change to the extraction.
 
 Skew and insertion budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +484,7 @@ Skew and insertion budgets
 The clock check (flow/clock_report.tcl, ``make check-clock``) measures for each
 clock the spread of the registers' late clock arrival, the macro clock pins
 left out, and each macro's lead over its own channel registers. Its bounds are
-set in flow/backend.toml. The budgets below give those bounds at the slow
+set in flow/clock_limits.toml. The budgets below give those bounds at the slow
 corner. Figures from sign-off's timing of run 4 are from func mode unless
 another mode is named.
 

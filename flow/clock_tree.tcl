@@ -152,7 +152,7 @@ proc branch {net items levels master prefix} {
 # in front, as long as its latest register stays within the late bound. Whole gated
 # groups go first (a buffer at the gate's clock input), then single leaf nets (a buffer
 # at the input of their driver). Rounds repeat with the arrivals measured again.
-proc balance_tree {port bound margin cell quantile {update {estimate_parasitics -placement}}} {
+proc balance_tree {port bound margin cell step quantile {update {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -173,7 +173,7 @@ proc balance_tree {port bound margin cell quantile {update {estimate_parasitics 
       set count 0
       dict for {key values} $groups {
         set need [expr {min($low - [tcl::mathfunc::min {*}$values], $high - [tcl::mathfunc::max {*}$values])}]
-        if {$need < 0.06} continue
+        if {$need < $step} continue
         set inst [expr {$level eq "gate" ? $key : [[$key getFirstOutput] getInst]}]
         set input [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
         lassign [iterm_point [$inst findITerm $input]] x y
@@ -225,4 +225,75 @@ proc speed_late {port margin {update {estimate_parasitics -placement}}} {
   }
   uplevel #0 $update
   return $resized
+}
+
+# Macros whose clock pins lead their channel registers by less than the least lead plus
+# a margin. The tap of a column's macros serves up to five macros over a long net, and
+# the furthest gate's clock comes 0.2 ns after the nearest's (run 10, trial h, bank 2:
+# 0.575 ns on the global routes). The leaf nets that hold such a macro's channel
+# registers get a buffer in front of their driver, as long as their latest register
+# stays at or below the clock's latest register, so that the spread does not grow.
+# Rounds repeat with the arrivals measured again; returns the number of buffers.
+proc balance_leads {port min_lead margin cell step {update {estimate_parasitics -placement}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channels {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    dict set channels $macro [lmap inst [channel_registers $macro] {$inst getName}]
+  }
+  set added 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set leaf [dict create]
+    set arrival [dict create]
+    set net_late [dict create]
+    set high -1e9
+    foreach sink [clock_sinks $port] {
+      lassign $sink pin gate net
+      set value [get_property [get_pins $pin] arrival_max_rise]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      dict set leaf $name $net
+      dict set arrival $name $value
+      set high [expr {max($high, $value)}]
+      if {![dict exists $net_late $net] || [dict get $net_late $net] < $value} { dict set net_late $net $value }
+    }
+    set count 0
+    set short 0
+    set done [dict create]
+    dict for {macro names} $channels {
+      set values {}
+      set nets {}
+      foreach name $names {
+        if {![dict exists $leaf $name]} continue
+        lappend values [dict get $arrival $name]
+        dict set nets [dict get $leaf $name] 1
+      }
+      if {![llength $values]} continue
+      set macro_arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+      set lead [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $macro_arrival}]
+      if {$lead >= $min_lead + $margin} continue
+      incr short
+      foreach net [dict keys $nets] {
+        # A buffer in front of a leaf buffer delays it by up to twice the least step
+        # (0.086 ns on trial h's global routes, where a bound of one step let the latest
+        # register move 0.026 ns)
+        if {[dict exists $done $net] || [dict get $net_late $net] + 2 * $step > $high} continue
+        set inst [[$net getFirstOutput] getInst]
+        set input [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        lassign [iterm_point [$inst findITerm $input]] x y
+        set pin [get_pins [$inst getName]/$input]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_balance -net_name clock_balance_net
+        dict set done $net 1
+        incr count
+      }
+    }
+    puts [format "clock lead balance %s round %d: %d macros short of %.2f ns, late bound %.3f ns, %d buffers" \
+      $port $round $short [expr {$min_lead + $margin}] $high $count]
+    if {!$count} break
+    incr added $count
+    uplevel #0 $update
+  }
+  return $added
 }

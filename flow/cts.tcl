@@ -272,12 +272,16 @@ puts "clock slew buffers: [clock_slew_buffers {core_clk fab_clk smp_clk} [dict g
 # apart at the slow corner, against the 0.40 ns bound of flow/clock_limits.toml. Early
 # branches are delayed towards the latest register.
 set skew_bounds [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] max_skew_ns]
-set late_quantile [dict get [settings balance $plan_file] late_quantile]
-puts "core_clk late root buffers made stronger: [speed_late core_clk [dict get [settings balance $plan_file] late_margin_ns]]"
+set balance [settings balance $plan_file]
+set late_quantile [dict get $balance late_quantile]
+puts "core_clk late root buffers made stronger: [speed_late core_clk [dict get $balance late_margin_ns]]"
 foreach clock_name {core_clk smp_clk fab_clk} {
   puts "clock balance buffers $clock_name: [balance_tree $clock_name [dict get $skew_bounds $clock_name] \
-    [dict get $clock balance_margin_ns] [dict get $clock balance_buffer] $late_quantile]"
+    [dict get $balance margin_ns] [dict get $balance buffer] [dict get $balance step_ns] $late_quantile]"
 }
+puts "clock lead balance buffers: [balance_leads core_clk \
+  [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] macro_lead_min_ns] \
+  [dict get $balance lead_margin_ns] [dict get $balance buffer] [dict get $balance step_ns]]"
 
 set report [open $out/9_cts_macro_clock.txt w]
 foreach entry $macro_gates {

@@ -87,6 +87,29 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# One legalization attempt (ECO_LEGALIZE names the database that the ECO session wrote),
+# in a session of its own: detailed_placement orders the cells that it rips up by their
+# heap address, so inside the long ECO session it failed on different cells from run to
+# run, and the incremental global routing then rerouted different nets (runs/
+# clock_tree_plan.rst, ECO repeat). A fresh session that reads the saved database
+# repeats. The status line and, on success, every cell's place and orientation go to
+# the files that the ECO session reads back.
+if {[info exists ::env(ECO_LEGALIZE)]} {
+  set tag $::env(ECO_LEGALIZE)
+  read_db $out/$tag.odb
+  set limit [dict get $eco max_displacement_um]
+  set failed [catch {detailed_placement -max_displacement [list $limit $limit]} message]
+  if {!$failed} {
+    set file [open $out/${tag}_places.txt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+      puts $file [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    close $file
+  }
+  puts "legalize status $failed [string map {"\n" " "} $message]"
+  exit
+}
+
 set kind $::env(ECO)
 set input $::env(ECO_IN)
 set output $::env(ECO_OUT)
@@ -175,6 +198,39 @@ proc remove_new_buffer {inst} {
 # coupling on nearby setup paths, and run 7's hold ECO was refused for 7 ps of setup
 # that no repair in it had looked at.
 global_route -start_incremental
+
+# Clock balance on the extraction
+# The tree and global-route stages balance the clocks on estimates, which read some
+# branches up to 0.07 ns off the extraction of the same routes in detail (run 10). The
+# setup ECO balances them once more on the extraction, with the same procedure and
+# settings (flow/clock_tree.tcl, flow/clock_tree.toml), so that the spread that the
+# clock check measures is the one balanced. The buffers are new cells: legalized,
+# undone where they find no site, and routed with the repair's changes. The extraction
+# is read again after each round; a new net is estimated from the global routes. It
+# runs before the repair, which then sees the balanced clocks. check_placement, which
+# changes nothing, sets up the placer's grid that insert_buffer legalizes against:
+# without it insert_buffer stopped on a division by zero in the placer.
+if {$kind eq "setup" && [dict get $eco clock_balance]} {
+  source $::env(FLOW_DIR)/clock_tree.tcl
+  check_placement
+  set balance [settings balance $::env(FLOW_DIR)/clock_tree.toml]
+  set skew_bounds [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] max_skew_ns]
+  proc read_extraction {} {
+    global out input
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/${input}_$corner.spef
+    }
+  }
+  foreach clock_name {core_clk smp_clk fab_clk} {
+    puts "clock balance buffers on the extraction $clock_name: [balance_tree $clock_name \
+      [dict get $skew_bounds $clock_name] [dict get $balance margin_ns] [dict get $balance buffer] \
+      [dict get $balance step_ns] [dict get $balance late_quantile] read_extraction]"
+  }
+  puts "clock lead balance buffers on the extraction: [balance_leads core_clk \
+    [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] macro_lead_min_ns] \
+    [dict get $balance lead_margin_ns] [dict get $balance buffer] [dict get $balance step_ns] read_extraction]"
+}
+
 set hold_margin [dict get $eco hold_margin_ns]
 if {$kind eq "setup"} { set hold_margin [dict get $eco setup_hold_margin_ns] }
 # The sizing reads the nets that it changes, and others with them, from the global
@@ -398,6 +454,38 @@ proc moved_beyond {after_repair limit} {
   return $beyond
 }
 
+# One legalization attempt in a session of its own (see ECO_LEGALIZE above). Returns 1
+# if it failed, with the session's log in placement_log and its last message in message;
+# on success the cells take the places that it found.
+proc legalize_apart {} {
+  global out output
+  upvar placement_log placement_log message message
+  set tag ${output}_legalize
+  write_db $out/$tag.odb
+  file delete -force $out/${tag}_places.txt
+  set placement_log [exec env ECO_LEGALIZE=$tag openroad -exit -no_init $::env(FLOW_DIR)/eco.tcl 2>@1]
+  puts $placement_log
+  file delete -force $out/$tag.odb
+  if {![regexp -line {^legalize status (\d) ?(.*)$} $placement_log -> failed message]} {
+    error "the legalization session gave no status"
+  }
+  if {$failed} { return 1 }
+  set block [ord::get_db_block]
+  set placed 0
+  foreach line [split [string trim [read [open $out/${tag}_places.txt]]] "\n"] {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "the legalization session placed $name, which the ECO session lacks" }
+    if {[$inst getOrient] ne $orient} { $inst setOrient $orient }
+    if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
+    incr placed
+  }
+  if {$placed != [llength [$block getInsts]]} {
+    error "the legalization session placed $placed cells of [llength [$block getInsts]]"
+  }
+  return 0
+}
+
 set window [expr {round([dict get $eco legalize_window_um] * $dbu)}]
 set limit [dict get $eco max_displacement_um]
 set after_repair [snapshot]
@@ -405,7 +493,7 @@ set undone 0
 set attempts 0
 while 1 {
   set locked [lock_far_cells $before $after_repair $window]
-  set failed [catch {tee -variable placement_log [list detailed_placement -max_displacement [list $limit $limit]]} message]
+  set failed [legalize_apart]
   foreach inst $locked { $inst setPlacementStatus PLACED }
   if {!$failed} {
     # The placer can place a cell a little beyond the bound (run 7: a hold buffer

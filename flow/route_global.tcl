@@ -65,6 +65,32 @@ foreach net [$block getNets] {
   incr trunk_nets
 }
 puts "trunk and branch nets under the rule clock_trunk: $trunk_nets"
+
+# Wire estimate as the extraction reads it
+# The extraction's rules (the kit's, which sign-off reads too) hold one width a layer,
+# so the extraction reads a wire under the rule at its layer's resistance per length
+# whatever its width, while the global routes' estimate halves it. On run 10's trial e
+# the estimate put the east branches 0.17 ns early against the extraction of the same
+# routes in detail, and the spread grew from 0.411 ns to 0.528 ns. Estimated with the
+# rule lifted, the arrivals came within 0.07 ns of the extraction's. The rule goes back
+# on before any net is routed.
+proc estimate_as_extracted {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend held $net $rule
+    $net setNonDefaultRule NULL
+  }
+  estimate_parasitics -global_routing {*}$args
+  foreach {net rule} $held { $net setNonDefaultRule $rule }
+}
+proc update_routes_as_extracted {} {
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_as_extracted
+}
 dict for {layer adjustment} [dict get $route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -72,7 +98,7 @@ dict for {layer adjustment} [dict get $route adjustments] {
 # Without -allow_congestion the router stops on any overflow left, so that no congested
 # database goes on to detailed routing. 10_congestion.rpt then shows where.
 global_route -congestion_report_file $out/10_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_as_extracted
 write_slack $out/10_route_global_early_timing.txt global_route
 
 # Clock slew and skew on the global routes
@@ -85,18 +111,21 @@ set clock [settings clock]
 set skew_bounds [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] max_skew_ns]
 global_route -start_incremental
 puts "clock slew buffers on global routes: [clock_slew_buffers {core_clk fab_clk smp_clk} \
-  [dict get $clock sink_slew_ns] sg13g2_buf_8 update_global_routes]"
+  [dict get $clock sink_slew_ns] sg13g2_buf_8 update_routes_as_extracted]"
 set balance [settings balance $::env(FLOW_DIR)/clock_tree.toml]
 set late_quantile [dict get $balance late_quantile]
 puts "core_clk late root buffers made stronger on global routes: \
-  [speed_late core_clk [dict get $balance late_margin_ns] update_global_routes]"
+  [speed_late core_clk [dict get $balance late_margin_ns] update_routes_as_extracted]"
 foreach clock_name {core_clk smp_clk fab_clk} {
   puts "clock balance buffers on global routes $clock_name: [balance_tree $clock_name [dict get $skew_bounds $clock_name] \
-    [dict get $clock balance_margin_ns] [dict get $clock balance_buffer] $late_quantile update_global_routes]"
+    [dict get $balance margin_ns] [dict get $balance buffer] [dict get $balance step_ns] $late_quantile update_routes_as_extracted]"
 }
+puts "clock lead balance buffers on global routes: [balance_leads core_clk \
+  [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] macro_lead_min_ns] \
+  [dict get $balance lead_margin_ns] [dict get $balance buffer] [dict get $balance step_ns] update_routes_as_extracted]"
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_as_extracted
 report_clock_latency > $out/10_route_global_latency.txt
 write_slack $out/10_route_global_clock_timing.txt clock
 
@@ -139,7 +168,7 @@ check_placement -verbose
 # The antenna diodes load the nets that they sit on. Added after the last repair, they
 # left 26 macro inputs over their slew limit and 46 macro outputs over their load
 # limit at sign-off (run 6).
-estimate_parasitics -global_routing
+estimate_as_extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/10_route_global_electrical_antennas.txt
 global_route -start_incremental
 repair_design -max_wire_length 400 -slew_margin [dict get $repair slew_margin_pct] \
@@ -149,7 +178,7 @@ global_route -end_incremental -congestion_report_file $out/10_congestion_antenna
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing -spef_file $out/10_route_global.spef
+estimate_as_extracted -spef_file $out/10_route_global.spef
 write_slack $out/10_route_global_timing.txt global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/10_route_global_electrical.txt
 report_design_area
