@@ -454,3 +454,22 @@ proc build_broadcast_tree {net} {
   }
   return [llength $loads]
 }
+
+# Layers of a routing rule without a rule of their own get one at the layer's minimum
+# width and spacing, so that the rule covers every routing layer. The detailed router
+# writes a via of a net under a rule with the rule's entry for the via's lower layer,
+# except where it tapers the via at a pin. Routing a database again, as the ECO stages
+# do, it read the pin vias back without the taper, found no entry for Metal1 and
+# stopped (a crash in dbWireEncoder::newPath, run 10, trial e). Returns the number of
+# entries added.
+proc complete_rule {rule} {
+  set added 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$rule getLayerRule $layer] ne "NULL"} continue
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+    incr added
+  }
+  return $added
+}

@@ -148,6 +148,11 @@ dict for {layer adjustment} [dict get $route adjustments] {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {![grt::have_routes]} { error "$input.odb holds no global routes" }
+# Every routing rule covers every routing layer (complete_rule in flow/backend.tcl), also
+# on a database routed before the global-route stage did so
+foreach rule [$block getNonDefaultRules] {
+  puts "rule [$rule getName] completed on [complete_rule $rule] more layers"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $out/${input}_$corner.spef
 }

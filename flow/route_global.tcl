@@ -58,6 +58,7 @@ foreach layer [$tech getLayers] {
     $layer_rule setSpacing [$layer getSpacing]
   }
 }
+puts "rule clock_trunk completed on [complete_rule $rule] more layers"
 set trunk_nets 0
 foreach net [$block getNets] {
   if {![regexp {^clock_(trunk|branch)_} [$net getName]]} continue
