@@ -478,6 +478,18 @@ is 0.41 ns, and trial f ended at 0.408 ns on its global routes. The margin is 0.
 which leaves the spread at 0.36 ns at most on the global routes and 0.04 ns for the
 change to the extraction.
 
+Macro leads by balance. A column's macro tap drives up to five macro gates over one
+long net, and on run 10's trial h the furthest gate (bank 2's) got its clock 0.20 ns
+after the nearest, which left bank 2's lead at 0.575 ns on the global routes. A macro
+whose lead is under the least lead plus 0.05 ns therefore gets the leaf nets of its
+channel registers delayed by the same balance buffers, each only where its latest
+register stays at least two steps (0.12 ns) below the clock's latest register, so
+that the spread does not grow.
+
+Balance on the extraction. Both balances run at the tree stage on the placement
+estimate, on the global routes, and once more in the setup ECO on the extraction of
+the detailed routes, which is what the clock check reads.
+
 Skew and insertion budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -214,6 +214,123 @@ One antenna round (diodes and a further detailed route) cleared the 29 antenna n
 The routed database was not extracted in this run, so no timing or clock figure of
 the detailed routes exists yet.
 
+Trial e's detailed routes, extracted
+------------------------------------
+
+Trial e's routed database was extracted by the ECO stage's own extraction (the kit's
+rules, scaled 1.12 for the slow corner; ``ECO_EXTRACT=11_route_detail``) and read by
+``make check-clock-stage CLOCK_STAGE=11_route_detail``, func at the slow corner:
+
+==========================  ======================  ======================
+figure                      global routes           detailed, extracted
+==========================  ======================  ======================
+core_clk spread             0.411 ns                0.528 ns
+registers (least to most)   1.979 to 2.390 ns       1.955 to 2.484 ns
+p1 / median / p99           2.002 / 2.069 / 2.208   1.971 / 2.079 / 2.333
+least macro lead            0.61 ns                 0.564 ns (bank 2)
+setup (flow's extraction)   -0.458 ns after repair  -0.422 ns, TNS -48.6 ns
+==========================  ======================  ======================
+
+Register by register, the median arrival moved -0.023 ns, but 5% of the registers came
+0.108 ns or more later and the latest 0.241 ns later, all in the east column (bank 5,
+lane 1's shape registers). Along the path to lane 1's ``rdata[3]`` register the extra
+delay sits in two wires under the rule ``clock_trunk``: the net after
+``clock_trunk_core_clk_east_2`` (3.6 mm, eight loads) took 0.088 ns more and the net
+after ``clock_branch_core_clk_east_1`` 0.082 ns more. Their lengths are the same in
+the guides and the routes (east_2: 1,421 um of Metal4 and 2,204 um of Metal5 in both),
+but the extracted resistance is 2,804 ohm against the estimate's 1,540. The global
+routes' estimate divides a wire's resistance by the rule's width ratio (0.40 against
+0.20 um), while the extraction rules give one width per layer
+(``IHP_rcx_patterns.rules``, ``RESOVER`` tables of width 0.2 on Metal4) and read the
+wide wire at the narrow one's resistance per length. Sign-off extracts with the same
+rules. The same global-route database, estimated once with the rule on and once with
+it lifted (``estimate_parasitics -global_routing``), against the extraction of the
+detailed routes, slow corner, ns:
+
+========================================  ========  ===========  ==========
+pin                                       rule on   rule lifted  extraction
+========================================  ========  ===========  ==========
+``clock_branch_core_clk_east_1/A``        1.191     1.289        1.273
+``clock_branch_core_clk_east_1_7/A``      1.539     1.689        1.701
+lane 1 shape ``rdata[3]`` clock pin       2.230     2.390        2.450
+solver ``pivot_reciprocal[3][3]``         2.077     2.124        2.165
+lane 0 ``q_pi_half_8[13]``                2.400     2.558        2.483
+========================================  ========  ===========  ==========
+
+With the kit's via resistance (20 ohm a cut) in place of the flow's 2 ohm as well,
+the estimate overshot by 0.1 ns, so only the rule is lifted. Global routing now
+estimates with the rule lifted (flow/route_global.tcl, ``estimate_as_extracted``); the
+routes themselves keep it.
+
+Balance residue. The balance leaves a branch that needs less than one buffer's least
+delay (0.06 ns), so after it the spread can reach the bound less the margin plus that
+step: 0.41 ns with the margin of 0.05 ns that trial f had (0.408 ns). The margin is
+now 0.10 ns (flow/clock_tree.toml).
+
+Trial h: the estimate as the extraction reads it
+------------------------------------------------
+
+Trial h is trial f with the balance margin of 0.10 ns and the global routes estimated
+with the rule lifted (flow files of commit 7c4ab9e before the lead balance), on the
+same placement, at 8 threads:
+
+==========================  ======================  ======================
+figure                      tree stage              global routes
+==========================  ======================  ======================
+core_clk spread             0.382 ns                0.369 ns
+registers (least to most)   2.130 to 2.512 ns       2.135 to 2.505 ns
+macro leads                 0.720 to 0.815 ns       0.575 to 0.874 ns
+smp_clk / fab_clk spread    0.114 / 0.140 ns        0.138 / 0.134 ns
+balance buffers (core_clk)  435                     716 more
+setup after repair          not run                 -0.266 ns, TNS -0.685 ns
+hold slow / fast            +0.043 ns (fast)        +0.212 / +0.051 ns
+==========================  ======================  ======================
+
+On the global routes eight bank macros led their channel registers by 0.575 to
+0.676 ns, bank 2 under the 0.6 ns bound. The west column's macro tap drives five macro
+gates over a long net, and bank 2's gate, the furthest, gets its clock 0.20 ns after
+the tap (``clock_trunk_core_clk_west_macro_1``: 0.953 ns out, 1.156 ns at bank 2's gate).
+The flow now delays the leaf nets of a short macro's channel registers by the balance
+buffers, up to the clock's latest register (``balance_leads`` in flow/clock_tree.tcl,
+after the skew balance at the tree stage, on the global routes and in the setup ECO).
+On trial h's global-route database, with the estimate alone, it added 184 buffers in
+one round and left no macro short of 0.65 ns, with the latest register unchanged.
+
+Balance on the extraction. The setup ECO now runs the same balance once more on the
+extraction of the detailed routes, ahead of its repair (flow/eco.tcl). On trial e's
+routed database, which had been balanced on the old estimate, it added 971 buffers and
+left no macro lead short.
+
+The ECO stage on the planned tree
+---------------------------------
+
+The setup ECO stage was run twice from trial e's routed database, at 8 threads
+(cores 0 to 3 and 4 to 7), with each legalization attempt in a session of its own
+(``ECO_LEGALIZE`` in flow/eco.tcl). The two logs are equal line for line apart from
+times and memory: 157 cells new, changed or moved, 922 nets rerouted, 992,651 guides,
+and the same wire length and via count after every detailed-routing pass (7,259,061 um,
+846,501 vias after the last). Both then crashed in the router's post-processing, in
+``odb::dbWireEncoder::newPath`` called from ``drt::io::Writer::updateDbConn``, so no
+routed result of either exists to compare.
+
+The crash is not the legalization's: a session that only read the routed database,
+destroyed one signal net's wire and routed again (globally and in detail) crashed the
+same way, with and without writing the database first. The router writes a via of a
+net under a rule with the rule's entry for the via's lower layer unless it tapers the
+via (OpenROAD ``src/drt/src/io/io.cpp``, ``updateDbConn``), and ``clock_trunk`` had
+entries on Metal2 to Metal5 only, so a Via1 of a trunk net is written with a null
+rule. That the router tapers the pin vias when it routes afresh and not when it reads
+a routed database back is our reading of why the first detailed route did not crash;
+it was not traced in the code. The same one-net session with entries added on Metal1,
+TopMetal1 and TopMetal2 (minimum width and spacing) ran through post-processing
+without a crash. The rule now covers every routing layer in that way
+(``complete_rule`` in flow/backend.tcl, called by the global-route stage and, for a
+database routed earlier, by the ECO stages).
+
+Re-reading the routed database, the router also found 147 Metal4 and Metal5 spacing
+markers on wires that the first detailed route had left clean, in all three one-net
+sessions; it cleared them in its later passes. Their cause was not looked into.
+
 Not done
 --------
 
