@@ -301,6 +301,29 @@ extraction of the detailed routes, ahead of its repair (flow/eco.tcl). On trial 
 routed database, which had been balanced on the old estimate, it added 971 buffers and
 left no macro lead short.
 
+Trial h went on to detailed routing at 8 threads: no marker after the main passes,
+40 antenna nets, then 1, then none after two repair rounds (``11_route_detail.txt``:
+``drc_markers 0``, ``antenna_nets 0``, ``antenna_rounds 2``), in 3 h 27 min on cores
+shared with other runs. Extracted as the setup ECO extracts its input, func at the
+slow corner (``make check-clock-stage CLOCK_STAGE=11_route_detail``):
+
+==========================  ======================  ======================
+figure                      global routes           detailed, extracted
+==========================  ======================  ======================
+core_clk spread             0.369 ns                0.415 ns
+registers (least to most)   2.135 to 2.505 ns       2.053 to 2.468 ns
+p1 / median / p99           2.144 / 2.197 / 2.354   2.072 / 2.151 / 2.356
+outside one 0.40 ns window  none                    8 (bank registers, late)
+least macro lead            0.575 ns (bank 2)       0.657 ns
+smp_clk / fab_clk spread    0.138 / 0.134 ns        0.166 / 0.158 ns
+setup, flow's extraction    -0.266 ns after repair  -0.177 ns, TNS -0.322 ns
+hold slow / fast            +0.212 / +0.051 ns      +0.196 / +0.025 ns
+==========================  ======================  ======================
+
+The change from the global routes to the extraction fell from +0.117 ns of spread
+(trial e) to +0.046 ns; the early registers now come out 0.08 ns earlier than the
+estimate. The setup ECO's balance on the extraction is there for that remainder.
+
 The ECO stage on the planned tree
 ---------------------------------
 
@@ -331,14 +354,33 @@ Re-reading the routed database, the router also found 147 Metal4 and Metal5 spac
 markers on wires that the first detailed route had left clean, in all three one-net
 sessions; it cleared them in its later passes. Their cause was not looked into.
 
+Release 1.1's build, as far as it went
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started at 19:54 on a clean clone of commit
+6382696 with no build folder (default ``THREADS=8``, stages on cores 0 to 7, beside
+the trials). Synthesis to detailed placement took 23 min and gave ``1_synth.v`` and
+``8_place_detail.odb`` equal byte for byte to the main build's. The tree stage took
+13 min (435 balance buffers, as in trial h), global routing 40 min (716 balance
+buffers and 186 lead-balance buffers; setup -0.319 ns, TNS -1.265 ns after repair,
+hold +0.098 / +0.005 ns, no slew or load miss) and detailed routing 107 min (no
+marker, no antenna net after one repair round). On its global routes
+(``make check-clock-stage CLOCK_STAGE=10_route_global``, which wrote its report into
+that build folder) core_clk spreads 0.369 ns, with all 9,009 registers in one 0.40 ns
+window, and the macro leads are 0.677 to 0.915 ns, so that report passes there. The
+setup ECO stage had started when this record was written; the build was stopped at
+the end of the session.
+
 Not done
 --------
 
-* Trial e's detailed routes were not extracted or timed, and trial f has not been
-  routed in detail. The ECO stages, sign-off and the record run of release 1.1 were
-  not run.
-* The setup misses on the global routes were not repaired, and the skew bound is
-  still missed by 8 ps there.
-* Trial g (groups within 150 um, in a folder of its own) gave 1,112 gate clones and
-  552 balance buffers at the tree stage, and -1.431 ns of setup before repair on its
-  global routes; it was not judged further.
+* Release 1.1's build did not reach the end of the ECO stages, so no final layout,
+  sign-off run, record run, clock power or layout picture of the planned tree exists.
+* The routed results of two setup ECOs from one database have not been compared
+  (trial e's two runs crashed before writing them, see above).
+* The balance adds about 1,350 ``sg13g2_buf_2`` to core_clk at the tree stage and on
+  the global routes, because the latest group (lane 0's gate clone 5 and bank 1's
+  request gate below branch ``west_1_4``) sets the late bound for all others.
+* The 147 spacing markers that the router finds when it reads the routed trunk back
+  were not looked into; it clears them in its later passes.
+* Trial g (groups within 150 um) was not judged further.

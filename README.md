@@ -11,21 +11,36 @@ The block holds 11 SRAM macros.
 
 ## Toward release 1.1: the planned clock tree
 
-The flow now builds the planned clock trees of doc/specification.rst
-(clock tree plan) in place of the tree builder's: a trunk of `sg13g2_buf_16` repeaters
-every 800 um on Metal4 and Metal5 under a wider, spaced routing rule, branch buffers of
-equal depth, clock gates cloned to groups of at most 48 registers within 250 um, and
-the macro clock pins taken off the trunk by plan. Run 10 (runs/clock_tree_plan.rst)
-judged it on release 1.0's placement, at the tree stage and on global routes. With
-this commit's flow files (trial f) core_clk spreads 0.408 ns at the slow corner on the
-global routes against the 0.40 ns bound (release 1.0: 0.740 ns), every macro leads its
-registers by 0.600 to 0.717 ns, every register sits 10 to 13 stages below the port (19
-to 25), the mean insertion is 2.06 ns (3.27 ns), and setup after repair on the global
-routes is -0.152 ns. These are global-route figures, not sign-off ones. Trial e, one
-step earlier, was routed in detail with no marker and no antenna net, its trunk under
-the wider rule. Release 1.1 is not built yet: the ECO stages and sign-off of the
-planned tree are still to come. Release 1.0 stays buildable from
-commit 2441e0b, whose flow builds the tree builder's tree.
+The flow builds the planned clock trees of doc/specification.rst (clock tree plan) in
+place of the tree builder's: a trunk of `sg13g2_buf_16` repeaters every 800 um on
+Metal4 and Metal5 under a wider, spaced routing rule, branch buffers of equal depth,
+clock gates cloned to groups of at most 48 registers within 250 um, the macro clock
+pins taken off the trunk by plan, and a balance of the early groups and of short macro
+leads at the tree stage, on the global routes and once more in the setup ECO on the
+extraction. Run 10 (runs/clock_tree_plan.rst) judged it on release 1.0's placement.
+
+* Trial e's detailed routes, extracted, spread core_clk over 0.528 ns against
+  0.411 ns on its global routes: the global routes' estimate halves the resistance of
+  a wire under the wider rule, and the extraction (the kit's rules, which sign-off
+  reads too) does not. Global routing now estimates those wires as the extraction
+  reads them.
+* Trial h, so estimated, spreads core_clk over 0.369 ns on its global routes (release
+  1.0: 0.740 ns at sign-off), with every register 10 to 14 stages below the port and
+  a mean insertion of 2.20 ns (3.27 ns); bank 2's macro lead was 0.575 ns there,
+  which the lead balance now raises. These are global-route figures.
+* The ECO stages' legalization now runs in a session of its own for each attempt, and
+  two setup ECOs from one routed database gave the same log through detailed routing.
+  Both crashed in the router's post-processing on a routing rule without a Metal1
+  entry; the rule now covers every routing layer, and a one-net ECO session with it
+  so completed routed through.
+
+Release 1.1 is not built yet. Its build from an empty folder (`make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 6382696, whose flow files this
+commit keeps) went through detailed routing with no marker and no antenna net; on its
+global routes core_clk spreads 0.369 ns and the macro leads are 0.677 to 0.915 ns. It
+was stopped in the setup ECO at the end of the session, so it has no final layout or
+sign-off yet (runs/clock_tree_plan.rst). Release 1.0 stays buildable
+from commit 2441e0b, whose flow builds the tree builder's tree.
 
 ![Run 10, core_clk tree on global routes](runs/clock_tree_run10.png)
 
@@ -251,10 +266,14 @@ integration notes.
 
 Open:
 
-* The planned clock tree (run 10, runs/clock_tree_plan.rst) spreads 0.408 ns on
-  global routes against 0.40 ns, with one lane group behind the rest, and bank 2's
-  macro lead sits on its 0.600 ns bound. Setup on the global routes misses by
-  0.152 ns. It has not been routed in detail, through the ECO stages or signed off.
+* The planned clock tree (run 10, runs/clock_tree_plan.rst) has not been through the
+  ECO stages or signed off. Trial h spreads 0.369 ns on its global routes, estimated
+  as the extraction reads them, and misses setup there by 0.266 ns after repair. The
+  balance adds about 1,340 `sg13g2_buf_2` to core_clk at the tree stage and on the
+  global routes (release 1.1's build: 435, 716 and 186 for the leads), because one group (lane 0's
+  gate clone 5 and bank 1's request gate, both below branch `west_1_4`) sets the late
+  bound for every other; that group's delay was not reduced. The re-read routes'
+  147 spacing markers, which the router clears, were not looked into.
 * Clocks, the only row in `signoff/pending`: the core_clk register skew is 0.740 ns
   at the slow corner against the derived 0.40 ns, and seven macro clock pins lead
   their channel registers by less than 0.6 ns (worst bank 6, 0.404 ns). Four attempts
@@ -265,15 +284,16 @@ Open:
   window, and the tails are the accumulator's and phase generator's registers
   (early) and the bank registers beside the macros (late), all 19 to 25 stages below
   the port (runs/backend_run9.rst).
-* A weakness of the flow: the ECO stages do not repeat exactly. A rebuild gave the
+* The ECO stages of release 1.0's flow did not repeat exactly: a rebuild gave the
   same databases through detailed routing but 226 nets routed differently after the
-  setup ECO. The cause was traced on release 1.0's rebuilt routed database: every step
-  before the ECO's first legalization repeats, but `detailed_placement` inside the
-  long ECO session fails on a different set of cells from run to run (OpenDP orders
-  the cells it rips up by heap address), and the incremental router reroutes the nets
-  of every cell moved in a failed attempt. Legalizing in a fresh session for each
-  attempt repeated in four runs at 4 and 7 threads; that change is not yet in
-  flow/eco.tcl. The thread count is now part of the stage keys.
+  setup ECO. Every step before the ECO's first legalization repeats, but
+  `detailed_placement` inside the long ECO session failed on a different set of cells
+  from run to run (OpenDP orders the cells it rips up by heap address), and the
+  incremental router rerouted the nets of every cell moved in a failed attempt. Each
+  legalization attempt now runs in a session of its own (flow/eco.tcl), and two
+  setup ECOs from one routed database gave the same log through detailed routing
+  (runs/clock_tree_plan.rst); their routed results were not compared, since both
+  crashed before writing them (see above). The thread count is part of the stage keys.
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
   phase while `fab_rst_n` is asserted, so a NONSEQ seen in reset gets a zero-wait OKAY
   and is not performed. It is safe because AMBA requires masters to drive IDLE in
