@@ -354,6 +354,24 @@ Re-reading the routed database, the router also found 147 Metal4 and Metal5 spac
 markers on wires that the first detailed route had left clean, in all three one-net
 sessions; it cleared them in its later passes. Their cause was not looked into.
 
+Two setup ECOs from trial h's routed database, at 8 threads (commit 6382696's flow
+files, cores 8 to 11 and 11 to 14), were equal line for line, times and memory aside,
+as far as both had gone at the end of the session (2,216 log lines, into the first
+detailed-routing pass):
+
+* the rule completed on Metal1, TopMetal1 and TopMetal2;
+* 211 balance buffers on core_clk and 1 on smp_clk on the extraction, and no macro
+  lead short of 0.65 ns;
+* one sizing round, which took setup from -0.145 ns to +0.130 ns in the session's own
+  reading, and no hold cell;
+* legalization in one attempt, in its own session: 221 new or resized cells, 447 moved,
+  at most 24.36 um;
+* 673 cells new, changed or moved and 1,326 nets rerouted; 2,523 markers after the
+  first routing pass.
+
+Both were stopped there, at the end of the session, so their routed results and the
+clock figures after the ECO do not exist yet.
+
 Release 1.1's build, as far as it went
 --------------------------------------
 
@@ -376,8 +394,9 @@ Not done
 
 * Release 1.1's build did not reach the end of the ECO stages, so no final layout,
   sign-off run, record run, clock power or layout picture of the planned tree exists.
-* The routed results of two setup ECOs from one database have not been compared
-  (trial e's two runs crashed before writing them, see above).
+* The routed results of two setup ECOs from one database have not been compared:
+  trial e's two runs crashed before writing them, and trial h's were stopped in their
+  first routing pass (see above).
 * The balance adds about 1,350 ``sg13g2_buf_2`` to core_clk at the tree stage and on
   the global routes, because the latest group (lane 0's gate clone 5 and bank 1's
   request gate below branch ``west_1_4``) sets the late bound for all others.
