@@ -19,7 +19,7 @@ foreach mode {func shift} {
     lappend slack_figures hold_${corner}_${mode}_wns hold_${corner}_${mode}_tns
   }
 }
-set count_figures {max_slew max_capacitance max_fanout antenna_nets}
+set count_figures {max_slew max_capacitance max_fanout antenna_nets open_nets}
 
 # Violators of report_check_types, counted by check. Any line of another form stops
 # the count, so that a changed report can't pass as zero.
@@ -75,6 +75,13 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4 \
     > $out/${tag}_electrical.txt
   set figures [dict merge $figures [count_violations $out/${tag}_electrical.txt]]
+  # Nets whose extracted RC network leaves a load unreached from its driver
+  # (flow/spef_opens.py): the router's rewrite of rule nets lost wire segments once
+  # (runs/clock_tree_plan.rst, release 1.1's setup ECO), and timing then read the cut
+  # loads as unloaded, early clock pins
+  set opens [exec python3 $::env(FLOW_DIR)/spef_opens.py $out/${tag}_slow.spef --report $out/${tag}_opens.txt]
+  if {![regexp {^open_nets (\d+) of \d+$} $opens -> count]} { error "spef_opens.py: unexpected output: $opens" }
+  dict set figures open_nets $count
 
   set file [open $out/${tag}_figures.txt w]
   foreach name $slack_figures {
@@ -153,6 +160,26 @@ if {![grt::have_routes]} { error "$input.odb holds no global routes" }
 foreach rule [$block getNonDefaultRules] {
   puts "rule [$rule getName] completed on [complete_rule $rule] more layers"
 }
+# The routing rule then comes off every net, before any change. Release 1.1's first
+# setup ECO, with the rule on, rerouted parts of 54 trunk and branch nets whose pins it
+# had not changed, and wrote them back with wire segments missing (one Metal4 run of
+# 355 um on clock_trunk_core_clk_engine_2_net), so that their extracted networks left
+# loads unreached and the registers below read 0.18 ns early (runs/clock_tree_plan.rst).
+# Re-reading the routed trunk under the rule, the router finds spacing markers on it
+# that the first detailed route did not; the pin-access vias that the first route wrote
+# as TAPER came back without it. Without the rule the router reads the wide wires as
+# they are and routes a changed net at the default width and spacing, and new nets are
+# estimated as the extraction reads them (estimate_as_extracted in
+# flow/route_global.tcl). The rule is not put back, so that the hold ECO reads the same
+# nets.
+set lifted 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr lifted
+  }
+}
+puts "routing rule lifted from $lifted nets"
 foreach corner {slow fast} {
   read_spef -corner $corner $out/${input}_$corner.spef
 }
@@ -673,7 +700,7 @@ write_db $out/${output}_unchecked.odb
 if {$changed || $removed} {
   set output_figures [extract_figures ${output}_unchecked]
 } else {
-  foreach suffix {slow.spef fast.spef figures.txt electrical.txt antennas.txt} {
+  foreach suffix {slow.spef fast.spef figures.txt electrical.txt antennas.txt opens.txt} {
     file copy -force $out/${input}_$suffix $out/${output}_unchecked_$suffix
   }
   set output_figures $input_figures
@@ -728,7 +755,7 @@ if {[llength $worse]} {
   file rename -force $out/${output}_unchecked.odb $out/${output}_rejected.odb
   error "$output is worse than $input in [join $worse {, }]; kept as ${output}_rejected.odb"
 }
-foreach suffix {slow.spef fast.spef figures.txt electrical.txt antennas.txt} {
+foreach suffix {slow.spef fast.spef figures.txt electrical.txt antennas.txt opens.txt} {
   file rename -force $out/${output}_unchecked_$suffix $out/${output}_$suffix
 }
 file rename -force $out/${output}_unchecked.odb $out/$output.odb

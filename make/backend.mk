@@ -42,11 +42,11 @@ route_detail: $(OUT)/11_route_detail.odb
 
 # Timing ECO on the routed database: setup, then hold. A round whose result is worse
 # than its input fails and leaves no database (table in 12_eco_setup.txt, 13_eco_hold.txt).
-$(OUT)/12_eco_setup.key: $(OUT)/11_route_detail.odb flow/eco.tcl flow/eco.toml $(CLOCK_PLAN) $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(SETTINGS) FORCE
+$(OUT)/12_eco_setup.key: $(OUT)/11_route_detail.odb flow/eco.tcl flow/spef_opens.py flow/eco.toml $(CLOCK_PLAN) $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(SETTINGS) FORCE
 	$(key)
 $(OUT)/12_eco_setup.odb: $(OUT)/12_eco_setup.key
 	$(call run,ECO=setup ECO_IN=11_route_detail ECO_OUT=12_eco_setup $(BACKEND_OPENROAD) flow/eco.tcl,12_eco_setup)
-$(OUT)/13_eco_hold.key: $(OUT)/12_eco_setup.odb flow/eco.tcl flow/eco.toml $(CLOCK_PLAN) $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(SETTINGS) FORCE
+$(OUT)/13_eco_hold.key: $(OUT)/12_eco_setup.odb flow/eco.tcl flow/spef_opens.py flow/eco.toml $(CLOCK_PLAN) $(BACKEND_TCL) $(SDC) $(BACKEND_SETTINGS) $(SETTINGS) FORCE
 	$(key)
 $(OUT)/13_eco_hold.odb: $(OUT)/13_eco_hold.key
 	$(call run,ECO=hold ECO_IN=12_eco_setup ECO_OUT=13_eco_hold $(BACKEND_OPENROAD) flow/eco.tcl,13_eco_hold)
