@@ -10,7 +10,7 @@ CHECK_INPUTS ?= $(OUT)/final.odb
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: checks checks-fails check-scan check-scan-fails check-reset-x check-reset-x-rtl check-reset-x-fails \
-        check-tm2 check-tm2-fails
+        check-tm2 check-tm2-fails check-spef-opens check-spef-opens-fails
 
 checks: check-scan check-reset-x check-reset-x-rtl check-tm2
 checks-fails: check-scan-fails check-reset-x-fails check-tm2-fails
@@ -67,3 +67,26 @@ check-tm2-fails:
 	  grep "^FAIL" $(CHECKS_OUT)/tm2_fails.log; \
 	  echo "tm2_spacing failed the close wide lines, as it must"; \
 	else cat $(CHECKS_OUT)/tm2_fails.log; exit 1; fi
+
+# Every net of the hand-off parasitics connected: in each corner's SPEF of the final
+# layout, the driver reaches every load through the extracted resistors
+# (flow/spef_opens.py)
+SPEF_OPENS := $(CHECKS_OUT)/spef_opens
+check-spef-opens: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+	@mkdir -p $(SPEF_OPENS)
+	@for corner in $(VIEW_CORNERS); do \
+	  result=$$(python3 flow/spef_opens.py $(VIEWS)/$(TOP)_$$corner.spef --report $(SPEF_OPENS)/$$corner.txt) || exit 1; \
+	  echo "$$corner: $$result"; \
+	  case "$$result" in "open_nets 0 of "*) ;; *) head -20 $(SPEF_OPENS)/$$corner.txt; exit 1;; esac; \
+	done
+
+# The slow SPEF with one net's resistors taken out must give that net, and only it
+check-spef-opens-fails: $(VIEWS)/$(TOP)_slow.spef
+	@mkdir -p $(SPEF_OPENS)
+	python3 tests/cases/spef_cut_net.py $< $(SPEF_OPENS)/cut.spef
+	@result=$$(python3 flow/spef_opens.py $(SPEF_OPENS)/cut.spef --report $(SPEF_OPENS)/cut.txt) || exit 1; \
+	net=$$(cat $(SPEF_OPENS)/cut.spef.net); \
+	if [ "$$result" = "$${result#open_nets 1 of }" ] || ! grep -q "^$$net " $(SPEF_OPENS)/cut.txt; then \
+	  echo "$$result"; cat $(SPEF_OPENS)/cut.txt; echo "spef_opens.py missed the cut net $$net"; exit 1; \
+	fi; \
+	echo "spef_opens.py found the cut net $$net, as it must"; rm -f $(SPEF_OPENS)/cut.spef
