@@ -176,10 +176,15 @@ OWN_CHECKS := check-floorplan check-clock check-scan check-reset-x check-reset-x
 OWN_SELFTESTS := check-floorplan-fails check-clock-fails checks-fails check-current-fails ir-final-fails check-pin-map-fails check-views-sdc-fails check-views-lef-fails bist-final-stuck clock-inventory-fails check-spef-opens-fails
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# The sign-off command runs its checks on every core, since the layout stages are done
+# by then: its DRC took 2 h 1 min with 7 jobs (beside another run) and 28 min with 14 on
+# release 1.0's layout, with the same figures (runs/backend_run9.rst). The job count is
+# no stage's input.
+SIGNOFF_JOBS ?= $(shell nproc)
 .PHONY: signoff
 signoff: $(OUT)/final.gds views
 	@failed=""; \
-	signoff run signoff/trk_engine.toml -j $(THREADS) -D design=$(DESIGN_JSON) -D out=$(OUT) \
+	signoff run signoff/trk_engine.toml -j $(SIGNOFF_JOBS) -D design=$(DESIGN_JSON) -D out=$(OUT) \
 	  --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
 	  $(MAKE) -k --no-print-directory $$target CHECK_ODB=$(OUT)/final.odb || failed="$$failed $$target"; \
