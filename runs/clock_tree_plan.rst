@@ -389,6 +389,115 @@ window, and the macro leads are 0.677 to 0.915 ns, so that report passes there. 
 setup ECO stage had started when this record was written; the build was stopped at
 the end of the session.
 
+Release 1.1's detailed routes, extracted
+----------------------------------------
+
+The setup ECO stage extracts its input first. On release 1.1's routed database
+(``11_route_detail``; ``make check-clock-stage`` on a copy of that extraction, func at
+the slow corner) core_clk spreads 0.426 ns (2.057 to 2.483 ns, 22 registers outside
+one 0.40 ns window, all bank registers, late), the macros lead by 0.726 to 0.935 ns,
+smp_clk spreads 0.165 ns and fab_clk 0.159 ns. Setup is -0.227 ns (TNS -0.456 ns),
+hold +0.194 ns slow and +0.025 ns fast, and no net is open.
+
+Release 1.1's first setup ECO: open rule nets
+---------------------------------------------
+
+The build's first setup ECO (commit 6382696's flow files) balanced core_clk on that
+extraction with 339 buffers and smp_clk with 1, sized setup to +0.084 ns in its own
+reading with hold unchanged (+0.194 / +0.025 ns), legalized (350 new or resized
+cells, 716 moved, at most 30.48 um), rerouted 2,046 nets and needed one antenna round.
+Its extraction then read::
+
+   figure                       11_route_detail 12_eco_setup
+   setup_slow_func_wns_ns             -0.227        0.017  better
+   hold_slow_func_wns_ns               0.194       -0.078  worse
+   hold_fast_func_wns_ns               0.025       -0.119  worse
+   hold_fast_func_tns_ns               0.000       -2.237  worse
+   hold_fast_shift_wns_ns              0.025       -0.063  worse
+   max_fanout_count                        1            4  worse
+   result rejected
+
+and the stage refused it, so the make stopped. The failing hold paths (55 endpoints at
+the fast corner) ran from the banks' request registers into the bank macros' data
+inputs. Against the input, the launching registers' clock came 0.14 ns earlier at
+the fast corner and 0.35 ns earlier at the slow one, and the east macros' clock
+0.05 ns later. Two causes were found, both in the routing of the trunk and branch
+nets under the rule ``clock_trunk``, whose pins the ECO had not changed:
+
+* Their extracted networks were open. For 54 of the 704 rule nets, the driver reached
+  only some of the loads through the extracted resistors (``flow/spef_opens.py``; the
+  input: none), and timing read the cut-off loads as unloaded: the driver of
+  ``clock_trunk_core_clk_engine_2_net`` saw 0.268 pF in place of 0.536 pF at the slow
+  corner. The routed wire itself lacks the segment: in a DEF of the rejected database
+  that net has no Metal4 run from (1822.56, 973.14) to (1822.56, 1328.04) um, where
+  the input has one (355 um), and a zero-length path stands in its place. The
+  pin-access vias that the first detailed route wrote as ``TAPER`` came back
+  without it. The router had reread the routed trunk under the rule, found spacing
+  markers on it that the first detailed route had not (the 147 markers of the one-net
+  sessions above), rerouted parts of those nets and written them back broken.
+* The antenna repair after the ECO's routing put 16 diodes on the east macro tap's
+  net (``clock_trunk_core_clk_east_macro_1_net``, 6 loads before, 22 after), over the
+  fanout limit, and the four east macros' clock came later.
+
+Register clocks on the rejected database spread 0.652 ns, and nine macros led by
+less than 0.6 ns.
+
+The ECO stages now take the rule off every net before any change (flow/eco.tcl,
+commit c92c29a): the router then reads the wide wires as they are and routes a changed
+net at the default width and spacing. Each ECO extraction also counts open nets
+(``open_nets``), a figure of the stage's comparison, so that such a result is refused
+for that reason. ``make signoff`` runs the same count on the hand-off parasitics of
+each corner (``check-spef-opens``), with a failure case that takes one net's
+resistors out of the slow SPEF (``check-spef-opens-fails``); on the rejected ECO's
+fast SPEF the check fails with the 54 nets, and on the input's slow SPEF it passes.
+
+The ECO repeat
+--------------
+
+The first setup ECO ran twice from release 1.1's routed database at 8 threads, once in
+the build (cores 0 to 7) and once in a folder of its own (cores 8 to 14), at the same
+time. The two rejected databases are equal byte for byte (SHA-256 ``2bfc30eb...``),
+and so are the two comparison tables; the logs are equal line for line apart from times,
+memory and the folder's name. With each legalization attempt in a session of its own,
+the ECO stage repeats from the same routed database, including its incremental
+routing. The rebuild of release 1.0 had differed in 226 rerouted nets; flow/eco.tcl
+(``ECO_LEGALIZE``) gives the reading that led to the separate session: inside the
+long ECO session the legalization ordered the cells that it ripped up by their heap
+address, and failed on different cells from run to run. That reading was not traced
+in the placer's code; the repeat above is what was seen.
+
+Release 1.1's setup ECO with the rule lifted
+--------------------------------------------
+
+The same ``make signoff`` was started again in the same folder on commit c92c29a
+(the checkout updated in place; synthesis to detailed routing have the same content
+keys, so they were not run again). The setup ECO lifted the rule from 704 nets, made
+the same changes as the first attempt up to its routing (339 and 1 balance buffers,
+the same sizing and legalization), and its routing needed fewer passes (3,372
+markers after the first pass against 3,558, 3 antenna nets against 8)::
+
+   figure                       11_route_detail 12_eco_setup
+   setup_slow_func_wns_ns             -0.227        0.071  better
+   setup_slow_func_tns_ns             -0.456        0.000  better
+   hold_slow_func_wns_ns               0.194        0.194  same
+   hold_fast_func_wns_ns               0.025        0.029  better
+   hold_fast_shift_wns_ns              0.025        0.029  better
+   max_fanout_count                        1            1  same
+   antenna_nets_count                      0            0  same
+   open_nets_count                         0            0  same
+   result accepted
+
+On its extraction (``make check-clock-stage`` on a copy, func at the slow corner)::
+
+   core_clk tree_cells 5462 tree_um2 114556 registers 9009 stopped 0 insertion_ns min 2.104 mean 2.196 max 2.470 skew_ns 0.366
+   fab_clk tree_cells 42 tree_um2 1069 registers 85 stopped 0 insertion_ns min 0.715 mean 0.812 max 0.874 skew_ns 0.159
+   smp_clk tree_cells 56 tree_um2 1368 registers 194 stopped 0 insertion_ns min 1.429 mean 1.534 max 1.568 skew_ns 0.139
+   window 0.40 ns holds 9009 of 9009 registers, 2.104 to 2.470 ns; 0 outside
+
+and the eleven macros lead their channel registers by 0.747 to 0.952 ns, so the clock
+report passes on that database. These are figures of the flow's extraction before
+the hold ECO, not sign-off figures.
+
 Not done
 --------
 

@@ -28,19 +28,27 @@ extraction. Run 10 (runs/clock_tree_plan.rst) judged it on release 1.0's placeme
   1.0: 0.740 ns at sign-off), with every register 10 to 14 stages below the port and
   a mean insertion of 2.20 ns (3.27 ns); bank 2's macro lead was 0.575 ns there,
   which the lead balance now raises. These are global-route figures.
-* The ECO stages' legalization now runs in a session of its own for each attempt, and
-  two setup ECOs from one routed database gave the same log through detailed routing.
-  Both crashed in the router's post-processing on a routing rule without a Metal1
-  entry; the rule now covers every routing layer, and a one-net ECO session with it
-  so completed routed through.
+* The ECO stages' legalization runs in a session of its own for each attempt. Two
+  setup ECOs from release 1.1's routed database, at 8 threads, gave databases equal
+  byte for byte.
+* Re-routing the trunk under its rule, the ECO's router wrote 54 trunk and branch nets
+  back with wire segments missing, so their extracted networks were open and the
+  registers below them read early (hold -0.119 ns at the bank macros); the stage
+  refused that result. The ECO stages now take the rule off before any change, count
+  open nets in each extraction as a figure of their comparison, and `make signoff`
+  checks the hand-off parasitics for open nets (`check-spef-opens`).
 
-Release 1.1 is not built yet. Its build from an empty folder (`make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 6382696, whose flow files this
-commit keeps) went through detailed routing with no marker and no antenna net; on its
-global routes core_clk spreads 0.369 ns and the macro leads are 0.677 to 0.915 ns. It
-was stopped in the setup ECO at the end of the session, so it has no final layout or
-sign-off yet (runs/clock_tree_plan.rst). Release 1.0 stays buildable
-from commit 2441e0b, whose flow builds the tree builder's tree.
+Release 1.1 is not built yet. Its build (`make signoff SIGNOFF_ARGS=--record`,
+started on a clean clone of commit 6382696 with an empty build folder, and resumed in
+the same folder on commits c92c29a and 1b5ba8d, whose stages up to detailed routing
+have the same content keys) went through detailed routing with no marker and no
+antenna net. Its setup ECO, with the rule lifted, was accepted with setup +0.071 ns
+and hold +0.194 / +0.029 ns on the flow's extraction; there core_clk spreads 0.366 ns
+with all 9,009 registers in one 0.40 ns window, and the macros lead by 0.747 to
+0.952 ns, so the clock report passes on that database (runs/clock_tree_plan.rst).
+The hold ECO, the final layout and the sign-off runs were still to come when this
+was written. Release 1.0 stays buildable from commit 2441e0b, whose flow builds the
+tree builder's tree.
 
 ![Run 10, core_clk tree on global routes](runs/clock_tree_run10.png)
 
@@ -187,7 +195,8 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   netlist, SDC per mode) into `build/trk_engine/views/`.
 * `make signoff` builds the layout, runs `signoff run signoff/trk_engine.toml` (every
   check, every mode, the slow, typical and fast corners) and then the project's own
-  checks and their failure cases, and fails if any step failed.
+  checks and their failure cases, and fails if any step failed. The sign-off command
+  runs with `SIGNOFF_JOBS` jobs (every core unless set), which no stage's key holds.
   `make signoff SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`.
   A whole run took 2 h 11 min on run 7's setup ECO database with 6 jobs, and the kit's
   extra DRC decks finished last. The release run (`--release`), which leaves those
@@ -245,6 +254,7 @@ The project's own checks, each with a target that shows it failing on a bad inpu
 | each written SDC stands alone | part of `make views` | `check-views-sdc-fails` |
 | the abstract's pin antenna areas equal the database's | part of `make views` | `check-views-lef-fails` |
 | BIST March on the final netlist | `bist-final` | `bist-final-stuck` |
+| every net of the hand-off parasitics connected from driver to each load, per corner | `check-spef-opens` | `check-spef-opens-fails` |
 
 No SDC sets `set_max_transition -clock_path`, so there is no clock-pin slew check of
 our own; sign-off measures clock slew itself.
