@@ -501,8 +501,9 @@ the hold ECO, not sign-off figures.
 Not done
 --------
 
-* Release 1.1's build did not reach the end of the ECO stages, so no final layout,
-  sign-off run, record run, clock power or layout picture of the planned tree exists.
+* Release 1.1's build above did not reach the end of the ECO stages in this run. A
+  later build of the same flow files from an empty folder did, and was signed off
+  (runs/release_1_1.rst).
 * The routed results of two setup ECOs from one database have not been compared:
   trial e's two runs crashed before writing them, and trial h's were stopped in their
   first routing pass (see above).

@@ -77,3 +77,9 @@ grt_run10e_macro_drivers,global_route,-0.458,-52.104,0.028,0,,
 cts_run10f_late_roots,cts (own folder),-0.469,-30.035,0.043,,,
 grt_run10f_late_roots,global_route (own folder),-0.152,-0.266,-0.011,0,,
 drt_run10e_macro_drivers,route_detail (not extracted),,,,0,0,
+cts_release11,cts (release 1.1 build from an empty folder),-0.469,-28.224,0.043,,,
+grt_release11,global_route (release 1.1 build; after repair),-0.319,-1.265,0.005,0,,
+drt_release11,route_detail (release 1.1 build; ECO stage's extraction),-0.227,-0.456,0.025,,0,
+eco_setup_release11,eco_setup (release 1.1 build; flow extraction),0.071,0.000,0.029,,0,
+eco_hold_release11,eco_hold (release 1.1 build; flow extraction),0.071,0.000,0.032,,0,
+signoff_release11,signoff record run and release run (release 1.1),0.223,,0.042,,0,1800523

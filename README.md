@@ -9,55 +9,98 @@ accumulator of the normal equations and an LDL solver. Fitted states leave on a 
 valid/ready stream; an AHB-Lite slave loads tables and states and runs the memory BIST.
 The block holds 11 SRAM macros.
 
-## Toward release 1.1: the planned clock tree
+## Release 1.1
 
-The flow builds the planned clock trees of doc/specification.rst (clock tree plan) in
-place of the tree builder's: a trunk of `sg13g2_buf_16` repeaters every 800 um on
-Metal4 and Metal5 under a wider, spaced routing rule, branch buffers of equal depth,
-clock gates cloned to groups of at most 48 registers within 250 um, the macro clock
-pins taken off the trunk by plan, and a balance of the early groups and of short macro
-leads at the tree stage, on the global routes and once more in the setup ECO on the
-extraction. Run 10 (runs/clock_tree_plan.rst) judged it on release 1.0's placement.
+Release 1.1 is the layout with the planned clock trees of doc/specification.rst
+(clock tree plan), built by the flow files of commit 5ad7d8d with release 1.0's RTL
+and placement flow. Its figures come from one `make signoff SIGNOFF_ARGS=--record` on
+a clean checkout of commit 5ad7d8d with an empty build folder (`runs/signoff.csv`,
+committed as f6a876e with `signoff/pending` emptied), from
+`signoff run signoff/trk_engine.toml --release` on that build from a clean checkout of
+f6a876e, and from the project's own checks in the same make (runs/release_1_1.rst).
+The release is this commit: its build inputs are 5ad7d8d's, and the tap map in
+`doc/generated/` is the release layout's.
 
-* Trial e's detailed routes, extracted, spread core_clk over 0.528 ns against
-  0.411 ns on its global routes: the global routes' estimate halves the resistance of
-  a wire under the wider rule, and the extraction (the kit's rules, which sign-off
-  reads too) does not. Global routing now estimates those wires as the extraction
-  reads them.
-* Trial h, so estimated, spreads core_clk over 0.369 ns on its global routes (release
-  1.0: 0.740 ns at sign-off), with every register 10 to 14 stages below the port and
-  a mean insertion of 2.20 ns (3.27 ns); bank 2's macro lead was 0.575 ns there,
-  which the lead balance now raises. These are global-route figures.
-* The ECO stages' legalization runs in a session of its own for each attempt. Two
-  setup ECOs from release 1.1's routed database, at 8 threads, gave databases equal
-  byte for byte.
-* Re-routing the trunk under its rule, the ECO's router wrote 54 trunk and branch nets
-  back with wire segments missing, so their extracted networks were open and the
-  registers below them read early (hold -0.119 ns at the bank macros); the stage
-  refused that result. The ECO stages now take the rule off before any change, count
-  open nets in each extraction as a figure of their comparison, and `make signoff`
-  checks the hand-off parasitics for open nets (`check-spef-opens`).
+**Status: signed off by the sign-off command, with one own check missed in the
+release make.** Both sign-off runs give **SIGNOFF PASS** on the same clean build, and
+`signoff/pending` is empty; the project's `check-pin-map` failed in that make on a
+stale committed table and passed once the table was rewritten (below).
 
-Release 1.1 is not built yet. Its build (`make signoff SIGNOFF_ARGS=--record`,
-started on a clean clone of commit 6382696 with an empty build folder, and resumed in
-the same folder on commits c92c29a and 1b5ba8d, whose stages up to detailed routing
-have the same content keys) went through detailed routing with no marker and no
-antenna net. Its setup ECO, with the rule lifted, was accepted with setup +0.071 ns
-and hold +0.194 / +0.029 ns on the flow's extraction; there core_clk spreads 0.366 ns
-with all 9,009 registers in one 0.40 ns window, and the macros lead by 0.747 to
-0.952 ns, so the clock report passes on that database (runs/clock_tree_plan.rst).
-The hold ECO, the final layout and the sign-off runs were still to come when this
-was written. Release 1.0 stays buildable from commit 2441e0b, whose flow builds the
-tree builder's tree.
+* The record run passed all 29 of the sign-off command's checks that apply (frozen,
+  rebuilt, levels, faults and record not applicable), `lock` and `clocks` among them:
+  **SIGNOFF PASS**. Setup +0.223 ns and hold +0.042 ns, the worst of every mode and
+  corner; 73.78 mW at the workload; DRC with the kit's extra decks and LVS clean.
+* The release run on the same build (`-j 7`, beside the own checks, 40 min) gave
+  **SIGNOFF PASS** with 30 checks passed, `lock` and `record` (18 of 18 items, against
+  the committed `runs/signoff.csv`) included; frozen, rebuilt, levels and faults not
+  applicable. Its figures equal the record run's.
+* The project's clock report passes on the release layout: core_clk spreads 0.366 ns
+  at the slow corner against the derived 0.40 ns (release 1.0: 0.740 ns), every one
+  of the 9,009 registers 10 to 14 stages below the port, and the eleven macros lead
+  their channel registers by 0.747 to 0.952 ns (0.6 to 1.0 ns). `signoff/pending` is
+  empty.
+* Every own check and failure case passed in that make but one: `check-pin-map`
+  failed, because the committed tap map still held release 1.0's tap currents (up to
+  0.23 mA a tap off; the pin order and the tap positions matched). The tap map is
+  written from sign-off's IR run, so it was rewritten from the record run's
+  (flow/pin_map.py, as `make pin-map` runs it) and committed, and `make check-pin-map`
+  on the same build then passed. A second clean `make signoff` with the new tap map
+  was not run, so "every own check passes in one make" is not shown for this
+  release.
+* The build took 3 h 5 min to the sign-off step at `THREADS=8`, the sign-off
+  command 80 min with 15 jobs and the own checks 37 min. Its figures equal, figure for
+  figure, those of the earlier build of the same flow files assembled in one folder
+  (runs/clock_tree_plan.rst), whose databases are gone.
+* Setup was not met on the global routes before detailed routing (-0.319 ns after
+  repair, TNS -1.27 ns); the setup ECO on the extraction closed it (+0.071 ns on the
+  flow's extraction, +0.223 ns at sign-off).
+* Sign-off's own notes: the netlist-to-RTL comparison is not a full proof (781 of
+  31,068 compare points, the lanes' `amp_h_7` registers, rest on 20,000 random
+  cycles); equivalence and that comparison are made with `scan_en` at 0 only; the
+  crossings check is structural (Gray coding, pulse widths and data stability are
+  the bench's); power leaves out glitches; DRC does not check density, and the
+  macros are black boxes in DRC and LVS.
 
-![Run 10, core_clk tree on global routes](runs/clock_tree_run10.png)
+![Release 1.1, routed, filled](runs/layout_release_1_1.png)
 
-The picture is made by `make picture-clock` (flow/clock_points.py and
-flow/picture_clock.py) from run 10's global-route database: trunk in yellow, branch
-buffers in orange, heads (gates, clones and head buffers) as squares, leaf trees faint.
+![Release 1.1, core_clk tree](runs/clock_tree_release_1_1.png)
+
+The pictures are made by `make picture-final` and `make picture-clock`
+(flow/clock_points.py and flow/picture_clock.py) from the release build's
+`final.odb`. The first shows the macros outlined, the standard-cell density shaded
+and the floorplan regions labelled; the second the trunk in yellow, branch buffers in
+orange, heads (gates, clones and head buffers) as squares, and the leaf trees faint.
+
+The tree: a trunk of `sg13g2_buf_16` repeaters on Metal4 and Metal5 under a wider,
+spaced routing rule from the `core_clk` pin at the south centre to the engine, the
+west and east columns and the north strip; branch buffers of equal depth; clock gates
+cloned to groups of at most 48 registers within 250 um (586 clones); the macro clock
+pins taken off the trunk 6 stages below the port; and a balance of the early groups
+and of short macro leads at the tree stage, on the global routes and in the setup
+ECO on the extraction. The ECO stages take the routing rule off every net before any
+change, count open extracted nets as a figure of their comparison, and run each
+legalization attempt in a session of its own, so that they repeat: two setup ECOs
+from one routed database gave databases equal byte for byte (runs/clock_tree_plan.rst).
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| core_clk register spread, slow | 0.740 ns | 0.366 ns |
+| macro leads, slow | 0.404 to 0.857 ns | 0.747 to 0.952 ns |
+| core_clk insertion, mean / most, slow | 3.27 / 3.71 ns | 2.20 / 2.47 ns |
+| stages to a register | 19 to 25 | 10 to 14 |
+| core_clk tree buffers, gates | 2,740, 52 | 4,824, 638 |
+| clock network power, total power | 25.56 of 73.51 mW (rebuild) | 25.82 of 73.78 mW |
+| cells without fill | 129,974 | 132,135 |
+| setup, slow / typical / fast (func, bist) | +0.134 / +1.727 / +2.608 ns | +0.223 / +1.875 / +2.660 ns |
+| hold, slow / typical / fast (every mode) | +0.067 / +0.084 / +0.013 ns | +0.240 / +0.134 / +0.042 ns |
+
+runs/release_1_1.rst gives the full comparison, the tree's inventory and the cells
+added after synthesis by class.
 
 ## Release 1.0
 
+Release 1.0 stays buildable from commit 2441e0b, whose flow builds the tree builder's
+tree (a bare `make signoff` there took about 5 h 30 min to reach the sign-off step).
 Release 1.0 is the layout of run 9 (runs/backend_run9.rst), built by the flow files of
 commit c7fa5ba: run 8's detailed routes, the setup and hold ECOs with hold cells
 placed outside the macro halos, and the rail via stacks of four cuts. Its figures
@@ -66,7 +109,7 @@ come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit ea4
 same build, and from the project's own checks on it.
 
 **Status: not signed off.** The sign-off command gives **SIGNOFF PASS** for
-`trk_engine` on run 9, and the project's clock report still fails, so by the
+`trk_engine` on run 9, and the project's clock report failed on it, so by the
 release rule (a row in `signoff/pending` means not signed off) the block is not
 signed off.
 
@@ -82,11 +125,16 @@ signed off.
   not applicable), in 29 min with 14 jobs. An earlier release run on the same build
   had failed only `record`, because `runs/signoff.csv` then still held run 7's
   figures.
-* The project's clock report is the one row left in `signoff/pending`: core_clk
+* The project's clock report was the one row left in `signoff/pending`: core_clk
   register skew 0.740 ns against the derived 0.40 ns, and seven macro clock leads
   under 0.6 ns. The same `make signoff` ran every own check after the sign-off
   command. All passed but that one, so it ended with `make signoff failed:
   check-clock`.
+* Run 9 was assembled stage by stage over three commits and two thread counts. A
+  rebuild from an empty folder (commit ddf0987) gave every database through detailed
+  routing byte for byte, but its ECO stages routed 226 nets differently, so the
+  figures above are those of the stage-by-stage layout (runs/backend_run9.rst,
+  rebuild).
 
 The planned size is 95,000 cells, the count that synthesis gives with two lanes. The
 customer's first estimate of 32,000 was corrected at trial synthesis, since two lanes
@@ -103,63 +151,50 @@ channels between the bank pairs carry less logic than the columns round them.
 
 ## Targets and results
 
-Run 9 is the release layout (flow files of commit c7fa5ba; placement of run 7, tree
-and routing of run 8, runs/backend_run8.rst). "Sign-off" below is the
-`make signoff SIGNOFF_ARGS=--record` run on run 9 (commit ea479c4, SIGNOFF PASS); its
-figures are those of the release run on the same build. The project's own checks were run on the same
-final database. Earlier runs are named where a figure comes from them: run 4 is the
+"Sign-off" below is release 1.1's record run: the sign-off step of one
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 5ad7d8d with an
+empty build folder (SIGNOFF PASS), and the own checks are those of the same make on
+the same final database. Release 1.0's figure (run 9, runs/backend_run9.rst) is given
+where it differs. Earlier runs are named where a figure comes from them: run 4 is the
 frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
 
-The release layout was built stage by stage, not in one `make` from an empty folder:
-synthesis to placement on the flow files of commit a9a8a5a (run 7), the clock tree
-and routing on those of commit 45e3004 (run 8), both at `THREADS=8`, and the ECO
-stages on those of commit c7fa5ba (run 9) at `THREADS=7`, then the rail via stage.
-The thread count is not part of a stage's key, so `make` does not rerun a stage when
-only `THREADS` changes; a stage repeats exactly only at the thread count that made it.
-A `make` on an empty build folder of commit ddf0987 (`THREADS=8` to detailed routing,
-then `THREADS=7`) rebuilt every database through `11_route_detail.odb` byte for byte
-equal to the release build's. The setup ECO stage then made the same cell changes
-(244 cells, 153 moved, every instance at the same place and orientation), but its
-incremental routing took 226 of the 126,039 nets on other routes (971,530 guides
-against 971,523): its slack on the flow's extraction was -0.150 ns against -0.147 ns,
-and -0.120 ns against -0.100 ns after the hold ECO.
-So a rebuild gives the release layout up to the routes of the ECO stages, and such a
-layout needs its own sign-off run (runs/backend_run9.rst, rebuild).
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Cycles per channel-iteration | at most 400 | 369 | 369 | bench `test=workload`, sign-off |
+| Iterations per ms | at least 290 | 318 | 318 | bench `test=workload`, sign-off |
+| Bench runs | at most 12, under 40 s | 12 runs, all pass (17 of 17 items); 6.7 s of RTL simulation (`rtl_simulation_s`) | 9.2 s | sign-off |
+| Line and branch coverage | 90% each | 99.85% / 99.69% | same | sign-off |
+| Mutants caught | 85% / 70% (control) | 100% / 100% | same | sign-off |
+| Gate simulation, final netlist | every run from 4 starts | pass (24 of 24 items, BIST run included) | pass | sign-off |
+| BIST on the final netlist | every macro's March passes; a stuck bit fails its macro | all 11 macros pass; a stuck data bit on bank 5 reads FAIL in `BIST_MAP`, the other ten PASS | same | `make bist-final`, `make bist-final-stuck` |
+| Cells at synthesis | planned 95,000, at most 190,000 | 94,149 (93,719 counted by sign-off) | same netlist | sign-off |
+| Cells without fill, final | | 132,135 | 129,974 | sign-off `placed_cells`, layout picture |
+| Die outline | 2,952.48 x 1,844.64 um, 5.446 mm2, aspect 1.59 to 1.61 | as specified, aspect 1.6006 | same | sign-off |
+| Starting utilization | at most 55% | 53.37% | same | `make check-floorplan` |
+| Setup, func, slow, placed (ideal clocks) | WNS no worse than -0.43 ns | -0.014 ns, TNS -0.02 ns, wires at 1.12 x nominal | same placement | `8_check_setup.txt` |
+| Setup on global routes, slow | WNS >= 0 before detailed routing | **-0.319 ns**, TNS -1.27 ns after repair (not met; closed by the setup ECO) | -0.150 ns | `10_route_global` |
+| Global routing overflow | 0 | 0 | 0 | `10_route_global` |
+| Detailed routing markers, antennas | 0 | 0 and 0, and in both ECOs | 0 and 0 | stages 11 to 13 |
+| Setup, sign-off, every mode and corner | WNS >= 0 | +0.223 ns slow (func and bist); +1.875 ns typical, +2.660 ns fast; shift +3.879 / +5.607 / +6.483 ns | +0.134 / +1.727 / +2.608 ns; shift +2.342 ns slow | sign-off |
+| Hold, sign-off, every mode and corner | WNS >= 0 | +0.042 ns fast (every mode); +0.240 ns slow, +0.134 ns typical | +0.013 / +0.067 / +0.084 ns | sign-off |
+| Slew, load and fanout | Liberty limits | none over (28 of 28 items) | same | sign-off |
+| Clock slew at the typical corner, port skew | at most 150 ps; 0.5 ns | 41.9 ps worst; port skew 0.192 ns (33 of 33 items) | 119 ps; 0.366 ns | sign-off |
+| core_clk register skew | at most 0.40 ns | 0.366 ns slow, 0.220 ns fast | **0.740 ns** | `make check-clock` |
+| smp_clk skew between the pockets | at most 0.20 ns | 0.139 ns | 0.150 ns | `make check-clock` |
+| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.747 to 0.952 ns | **0.404 to 0.857 ns** | `make check-clock` |
+| Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains shifted through) | same | own checks |
+| Floorplan rules | pass | 33 of 33 | same | `make check-floorplan` |
+| Pin order and tap map against the layout | equal | pin order equal; **tap map failed** (release 1.0's currents), passes after rewriting it from the record run's IR run | pass | `make check-pin-map` |
+| Open nets in the hand-off parasitics | none | none, slow and fast (128,572 nets) | not checked | `make check-spef-opens` |
+| Netlist-to-RTL comparison | pass | pass (7 of 7 items; not a full proof, see above) | same | sign-off |
+| DRC (kit deck and extra decks), LVS | clean | 0 DRC markers, LVS clean (macros black-boxed) | same | sign-off |
+| Workload power | | 73.78 mW at the slow corner, 25.82 mW of it in the clock network | 73.54 mW | sign-off |
+| Static IR drop at the workload's power | 1.6% per rail | 0.621% VDD / 0.655% VSS (sign-off); 0.629% / 0.664% (`make ir-final`) | 0.62% / 0.67% | sign-off |
+| Static IR drop at 1.25 x the workload's power | 2% per rail | 0.767% VDD / 0.808% VSS at 93.13 mW | 0.778% / 0.826% | `make ir-final` |
+| Current density at 1.25 x workload power | 70% of the LEF limit | 52.2% worst, on a Metal1 VDD rail | 62.4% | `make check-current` on sign-off's IR run |
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Cycles per channel-iteration | at most 400 | 369 | bench `test=workload`, sign-off |
-| Iterations per ms | at least 290 | 318 | bench `test=workload`, sign-off |
-| Bench runs | at most 12, under 40 s | 12 runs, all pass; 9.2 s of RTL simulation (the report's `rtl_simulation_s`) | sign-off |
-| Line and branch coverage | 90% each | 99.85% / 99.69% | sign-off |
-| Mutants caught | 85% / 70% (control) | 100% / 100% | sign-off |
-| Gate simulation, final netlist | every run from 4 starts | pass (24 of 24 items, BIST run included) | sign-off |
-| BIST on the final netlist | every macro's March passes; a stuck bit fails its macro | all 11 macros pass; a stuck data bit on bank 5 reads FAIL in `BIST_MAP`, the other ten PASS | `make bist-final`, `make bist-final-stuck` |
-| Cells at synthesis | planned 95,000, at most 190,000 | 94,149 (93,719 counted by sign-off) | runs 6 to 9 (same netlist) |
-| Die outline | 2,952.48 x 1,844.64 um, 5.446 mm2, aspect 1.59 to 1.61 | as specified, aspect 1.6006 | sign-off |
-| Starting utilization | at most 55% | 53.37% | `make check-floorplan` |
-| Setup, func, slow, placed (ideal clocks) | WNS no worse than -0.43 ns | -0.014 ns, TNS -0.02 ns, with wires at 1.12 x nominal | run 7 (the placement of runs 8 and 9) |
-| Setup on global routes, slow | WNS >= 0 before detailed routing | -0.150 ns, TNS -0.38 ns, wires at 1.12 x nominal | run 8 (run 9's routes) |
-| Global routing overflow | 0 | 0 | run 8 |
-| Detailed routing markers, antennas | 0 | 0 and 0, and in both ECOs | runs 8 and 9 |
-| Setup, sign-off, every mode and corner | WNS >= 0 | +0.134 ns at the slow corner (func and bist); +1.727 ns typical, +2.608 ns fast; shift +2.342 ns | sign-off |
-| Hold, sign-off, every mode and corner | WNS >= 0 | +0.013 ns at the fast corner (func, shift and bist); +0.067 ns slow, +0.084 ns typical | sign-off |
-| Slew, load and fanout | Liberty limits | none over (28 of 28 items) | sign-off |
-| Clock slew at the typical corner, port skew | at most 150 ps; 0.5 ns | 119 ps worst; port skew 0.366 ns (33 of 33 items) | sign-off |
-| core_clk register skew | at most 0.40 ns | 0.740 ns slow (`make check-clock`) | run 9 |
-| smp_clk skew between the pockets | at most 0.20 ns | 0.150 ns | run 9, `make check-clock` |
-| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.404 to 0.857 ns (seven macros under 0.6) | run 9, `make check-clock` |
-| Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains shifted through) | run 9 |
-| Floorplan rules | pass | 33 of 33 | run 9 |
-| Netlist-to-RTL comparison | pass | pass (7 of 7 items) | sign-off |
-| DRC (kit deck), LVS | clean | 0 DRC markers, LVS clean (macros black-boxed) | sign-off |
-| Workload power | | 73.54 mW at the slow corner, routed, with parasitics | sign-off |
-| Static IR drop at the workload's power | 1.6% per rail | 0.62% VDD / 0.67% VSS (sign-off); 0.625% / 0.680% (`make ir-final`) | sign-off |
-| Static IR drop at 1.25 x the workload's power | 2% per rail | 0.778% VDD / 0.826% VSS at 92.78 mW | `make ir-final` on run 9 |
-| Current density at 1.25 x workload power | 70% of the LEF limit | 62.4% worst, on a Metal1 VDD rail piece in the north strip's top row; every strap and via under 28% | `make check-current` on sign-off's IR run (record run) |
-
-The supply figures, the workload's activity and the worst strap, rail and via of each
-layer are recorded in runs/supply_run9.rst.
+The supply figures of release 1.0, the workload's activity and the worst strap, rail
+and via of each layer are recorded in runs/supply_run9.rst.
 
 ## Layout of the repository
 
@@ -198,9 +233,11 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   checks and their failure cases, and fails if any step failed. The sign-off command
   runs with `SIGNOFF_JOBS` jobs (every core unless set), which no stage's key holds.
   `make signoff SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`.
-  A whole run took 2 h 11 min on run 7's setup ECO database with 6 jobs, and the kit's
-  extra DRC decks finished last. The release run (`--release`), which leaves those
-  decks out above 10,000 cells, took 60 min on run 9 with 6 jobs and 29 min with 14.
+  On an empty build folder of release 1.1 it took 3 h 5 min to
+  the sign-off step at `THREADS=8`, 80 min for the sign-off command with 15 jobs (the
+  kit's extra DRC decks finish last) and 37 min for the own checks. The release run
+  (`--release`), which leaves those decks out above 10,000 cells, took 40 min with
+  7 jobs beside the own checks (release 1.0: 29 min with 14).
   `make ir-final` solves the final grid at the workload's power and at 1.25 times it,
   with the activity of sign-off's gate-level run.
   `make clock-spread` lists core_clk's register arrivals on the final database and
@@ -234,10 +271,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
-  Each step's log is kept in `build/ci/`. A clean clone of commit ea479c4 passed all
-  seven steps in 17 min 36 s pinned to 8 of the machine's 15 cores, with an empty HOME
-  (the thread count is fixed at 8); the later commits change only records and
-  documents.
+  Each step's log is kept in `build/ci/`. A clean clone of commit 5ad7d8d passed all
+  seven steps in 13 min 23 s pinned to 7 of the machine's 15 cores (cores 8 to 14,
+  beside the release build), with an empty HOME (the thread count is fixed at 8); the
+  later commits change only records, documents and the generated tap map.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
@@ -265,45 +302,43 @@ Closed: the specification and reference model; the full RTL at the planned size 
 channels, 64 epochs, 8 taps, two lanes, 11 macros), frozen; the bench with its twelve
 runs, coverage and mutants; the constraints of the three modes, with the bridge's
 crossings and the unread AHB inputs listed for sign-off; the broadcast nets to the
-macros (planned trees, no buf_1 chains, run 6); global routing within 0.15 ns of setup
-with no overflow, and clean detailed routing (run 8); on run 9, setup and hold met at
+macros (planned trees, no buf_1 chains, run 6); the planned clock trees, with the
+core_clk register skew, the macro clock leads and the smp_clk skew within the
+specification's bounds (`make check-clock` passes in every mode at both corners);
+on release 1.1, built by one make from an empty folder, setup and hold met at
 sign-off in every mode and corner, no slew, load or fanout violation, clock slew at
-the typical corner and port skew within their limits, DRC and LVS clean, static drop and current density
-within their limits at 1.25 times the workload's power, BIST on the final netlist,
-and the scan, reset, TopMetal2, floorplan and pin-map checks on the final layout; the run record
-`runs/signoff.csv` and the release run's SIGNOFF PASS on it; the hand-off views, the pin order and tap map, and the
-integration notes.
+the typical corner and port skew within their limits, DRC and LVS clean, static drop
+and current density within their limits at 1.25 times the workload's power, no open
+net in the hand-off parasitics, BIST on the final netlist, and the scan, reset,
+TopMetal2 and floorplan checks on the final layout; the run record `runs/signoff.csv`
+and the release run's SIGNOFF PASS on it, with `signoff/pending` empty; the hand-off
+views, the pin order and tap map, and the integration notes.
 
 Open:
 
-* The planned clock tree (run 10, runs/clock_tree_plan.rst) has not been through the
-  ECO stages or signed off. Trial h spreads 0.369 ns on its global routes, estimated
-  as the extraction reads them, and misses setup there by 0.266 ns after repair. The
-  balance adds about 1,340 `sg13g2_buf_2` to core_clk at the tree stage and on the
-  global routes (release 1.1's build: 435, 716 and 186 for the leads), because one group (lane 0's
-  gate clone 5 and bank 1's request gate, both below branch `west_1_4`) sets the late
-  bound for every other; that group's delay was not reduced. The re-read routes'
-  147 spacing markers, which the router clears, were not looked into.
-* Clocks, the only row in `signoff/pending`: the core_clk register skew is 0.740 ns
-  at the slow corner against the derived 0.40 ns, and seven macro clock pins lead
-  their channel registers by less than 0.6 ns (worst bank 6, 0.404 ns). Four attempts
-  are recorded in runs/backend_run6.rst to runs/backend_run8.rst. Setup and hold meet
-  at sign-off with this tree. Bank 2's macro clock gate drives a long wire to its
-  macro, which the tree stage's slew buffers do not shorten. `make clock-spread`
-  shows where the skew comes from: 8,466 of the 9,009 registers fit in one 0.40 ns
-  window, and the tails are the accumulator's and phase generator's registers
-  (early) and the bank registers beside the macros (late), all 19 to 25 stages below
-  the port (runs/backend_run9.rst).
-* The ECO stages of release 1.0's flow did not repeat exactly: a rebuild gave the
-  same databases through detailed routing but 226 nets routed differently after the
-  setup ECO. Every step before the ECO's first legalization repeats, but
-  `detailed_placement` inside the long ECO session failed on a different set of cells
-  from run to run (OpenDP orders the cells it rips up by heap address), and the
-  incremental router rerouted the nets of every cell moved in a failed attempt. Each
-  legalization attempt now runs in a session of its own (flow/eco.tcl), and two
-  setup ECOs from one routed database gave the same log through detailed routing
-  (runs/clock_tree_plan.rst); their routed results were not compared, since both
-  crashed before writing them (see above). The thread count is part of the stage keys.
+* `check-pin-map` failed in release 1.1's `make signoff`: the committed tap map held
+  release 1.0's tap currents. It was rewritten from the record run's IR run and
+  passes on the same build, but no second clean `make signoff` has shown every own
+  check passing in one make. The check compares a table that only a sign-off run of
+  the layout can write, so the first make of any changed layout fails it; the
+  flow was not changed for that.
+* Setup was not met on the global routes before detailed routing in release 1.1
+  (-0.319 ns after repair); the setup ECO on the extraction closed it.
+* The balance adds 1,675 `sg13g2_buf_2` to core_clk (435 at the tree stage, 902 on
+  the global routes, 339 in the setup ECO), because one group (lane 0's gate clone 5
+  and bank 1's request gate, both below branch `west_1_4`) sets the late bound for
+  every other; that group's delay was not reduced. The clock network draws 25.82 mW
+  against release 1.0's 25.56 mW (on its rebuild through detailed routing).
+* When the router rereads the routed trunk under its rule it finds 147 Metal4 and
+  Metal5 spacing markers that the first detailed route did not, and, in an ECO, wrote
+  rule nets back with wire segments missing (runs/clock_tree_plan.rst). The ECO
+  stages now lift the rule first; the cause in the router was not traced.
+* Release 1.0's record kept shift-mode setup at the slow corner only, so the
+  comparison in runs/release_1_1.rst has no typical or fast shift figure for it.
+* Sign-off's notes stand: the netlist-to-RTL comparison is not a full proof (781 of
+  31,068 compare points on 20,000 random cycles), equivalence and that comparison
+  hold `scan_en` at 0, the crossings check is structural, and power leaves out
+  glitches.
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
   phase while `fab_rst_n` is asserted, so a NONSEQ seen in reset gets a zero-wait OKAY
   and is not performed. It is safe because AMBA requires masters to drive IDLE in
