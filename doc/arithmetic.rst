@@ -105,6 +105,12 @@ the state to ``n_old``. With ``dn = (n_old - n_ref) mod 2^16``:
   record's ``stale`` flag is set, because a prediction that far ahead would
   be worthless. Software should then write a fresh state.
 
+``dn`` is a 16-bit difference, so a state that has gone 65,536 epochs (65.5 s)
+or more without an iteration is judged by its distance modulo 2^16. When that
+remainder is below 256, the state is advanced by the remainder and not flagged
+stale. Software writes a fresh state for a channel that it has left out that
+long.
+
 The advanced state is the one that the lane phase uses and that the step is
 added to.
 

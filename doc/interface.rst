@@ -162,7 +162,7 @@ pair 3 is written into the store. Each channel keeps:
    * - ``open``
      - set in the cycle after a pair 0 of the channel leaves the link
        receiver for the write staging, cleared when the epoch's pair 3 is
-       written
+       written or the channel goes idle (a wrong pair or a clear)
    * - ``next_pair``
      - the pair the writer expects; ``idle`` when it waits for a pair 0
 
@@ -231,7 +231,8 @@ is taken. Records leave in the order in which their iterations finished.
      - ``ill``: a pivot fell below the floor
    * - 0
      - 42
-     - ``stale``: the state had to move more than 255 epochs
+     - ``stale``: the state had to move more than 255 epochs (modulo 2^16
+       epochs)
    * - 0
      - 43
      - 0
@@ -395,7 +396,8 @@ Offsets are byte addresses within the 8 KB window of ``ahb_haddr[12:0]``.
      - RW
      - 
      - a read returns the high half latched by the last low-half read of any
-       state word; a write writes bits 63:32
+       state word, or 0 after a core reset until the first low-half read. A
+       write writes bits 63:32
 
 Writing ``CTRL``, ``CHAN_EN``, ``TAP_SPACING``, ``KAPPA``, ``CONV_SHIFT`` or
 a limit while the engine runs is allowed. An iteration copies ``TAP_SPACING``,
@@ -422,7 +424,8 @@ State words
      - ``alpha``
      - ``omega``
    * - 2
-     - [42] ``stale``, [41] ``ill``, [40] ``converged``, [39:32] ``iter``
+     - [63:43] written as 0 by an iteration, [42] ``stale``, [41] ``ill``,
+       [40] ``converged``, [39:32] ``iter``
      - [31:16] ``n_ref``, [15:0] ``amp``
    * - 3
      - not used by the engine
@@ -443,7 +446,8 @@ Iterations
 
 With ``RUN`` set and no BIST running, the scheduler picks the next channel
 round robin (the lowest channel number after the last one picked, wrapping)
-among the eligible ones. A channel is eligible when its bit of ``CHAN_EN`` is
+among the eligible ones. After a core reset, the first pick is the lowest
+eligible channel. A channel is eligible when its bit of ``CHAN_EN`` is
 set, ``TABLE_VALID`` and its state-valid flag are set, its window is full
 (``fill`` = 64), no epoch is open, and the result FIFO has room for a record.
 Eligibility is registered, so it is one cycle old at the pick. In the cycle
@@ -517,16 +521,19 @@ rises in the cycle after the core performs the write and stays high for 5,130
 ``core_clk`` cycles when the write staging is already empty, longer while it
 drains.
 
-``corr_ready`` is low from the second cycle after the write until the cycle
-after ``BIST_BUSY`` falls. The macros' ``A_BIST_EN`` is high only inside that
-window, with at least three cycles to spare on each side, and ``A_MEN`` and
-``A_BIST_MEN`` are low at the clock edge at which it changes. At the end of the run
-the engine clears every channel's window (``fill``, ``epoch_num``, ``open``, and
-the wait for pair 0), clears ``TABLE_VALID`` and every state-valid flag, sets
-``BIST_DONE``, and sets ``BIST_FAIL`` and ``BIST_MAP`` from the compare results,
-all in one cycle. The March ends with a read of zeros, so every table and state
-word reads zero after a passing run. ``BIST_DONE`` stays set until the next
-start. No result record is produced during a run.
+``corr_ready`` follows ``BIST_BUSY``, inverted and one cycle later, so it is
+low for as many cycles as ``BIST_BUSY`` is high. The macros' ``A_BIST_EN`` is
+high only while ``corr_ready`` is low, with at least three cycles to spare on
+each side, and ``A_MEN`` and ``A_BIST_MEN`` are low at the clock edge at which
+it changes. At the end of the run the engine clears every channel's window
+(``fill``, ``epoch_num``, ``open``, and the wait for pair 0), clears
+``TABLE_VALID`` and every state-valid flag, sets ``BIST_DONE``, and sets
+``BIST_FAIL`` and ``BIST_MAP`` from the compare results, all in one cycle.
+Beats taken before ``corr_ready`` falls are judged and written before the
+March starts, and the clear at the end of the run removes them. The March ends
+with a read of zeros, so every table and state word reads zero after a passing
+run. ``BIST_DONE`` stays set until the next start. No result record is
+produced during a run.
 
 Resets
 ------
@@ -560,21 +567,21 @@ condition given below for ``fab_rst_n``.
    * - ``smp_rst_n``
      - 46 ns (3 smp_clk cycles)
      - ``smp_out_valid`` low at once, and both stages' valid bits clear. The
-       data stages keep their contents.
+       reset does not touch the data stages.
 
 While ``core_rst_n`` is low the fabric side answers every AHB transfer with
 ERROR. It learns of the core reset through a flag that the reset sets at once
 and that is released through two fab_clk flops, then passed through two more
 fab_clk flops before any logic uses it. It therefore acts on the reset from
-the third fab_clk edge after the assertion, and goes on answering ERROR until
-the fourth fab_clk edge after the release (the fifth when the release falls
-close to an edge). A transfer that the core has not yet acknowledged when the
-fabric side acts gets ERROR, and one that it has acknowledged may still end
-with OKAY. A write in either may or may not have reached the core, where the
-reset then returns every register anyway and the tables and states count as
-invalid. The core acts only on a request
-that it has seen low since its own reset ended, so no transfer is taken
-twice.
+the third fab_clk edge after the assertion. It answers ERROR to a transfer
+sampled at the fourth fab_clk edge after the release or earlier (the fifth
+when the release falls close to an edge), and performs one sampled later. A
+transfer that the core has not yet acknowledged when the fabric side acts gets
+ERROR, and one that it has acknowledged may still end with OKAY. A write in
+either may or may not have reached the core, where the reset then returns every
+register anyway and the tables and states count as invalid. The core acts only
+on a request that it has seen low since its own reset ended, so no transfer is
+taken twice.
 
 A fab reset drops the request line. The bridge's held address and data have
 no reset, so a core that has already taken the request performs the complete
@@ -588,7 +595,9 @@ the core is taking in that cycle.
 
 The resets may be asserted together or alone, in any order, and may overlap.
 The only register that another domain's reset touches is the fabric side's
-core-in-reset flag, which ``core_rst_n`` sets.
+core-in-reset flag, which ``core_rst_n`` sets. When ``fab_rst_n`` ends after
+``core_rst_n``, a transfer in the first four fab_clk cycles after the fab
+release gets ERROR, with no effect, or OKAY and is performed.
 
 Sample bus
 ----------

@@ -40,7 +40,8 @@ correlation store. The store is banked by tap pair and by channel half: bank
 cycle (lane 0 the even tap, lane 1 the odd one), and during a lane phase bank
 p of the iterated half is read in cycles 4u+p. The other three cycles of
 every bank, and all cycles of the other half's banks, are free for link
-writes, so the link runs at full rate while the engine reads.
+writes, so a link write that meets the lane read of its bank waits one cycle,
+and the link otherwise runs at one beat a cycle while the engine reads.
 
 Units
 -----
