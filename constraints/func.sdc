@@ -69,6 +69,8 @@ set_output_delay {*}$smp -max 6.1 $smp_out
 set_output_delay {*}$smp -min 0.0 $smp_out
 
 # Test ports, 40% of the period of the chain's clock
+# scan_en and test_mode are held by case analysis above, so their delays time nothing
+# in this mode and in bist.
 set core_test_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 3.404 $core_test_in

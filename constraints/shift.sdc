@@ -9,10 +9,10 @@ set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-# Shift
-# scan_en selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode holds every macro's A_MEN and A_BIST_MEN low during scan test.
+# Scan test
+# scan_en is left free, so that it is timed as data from its port to every scan flop
+# and clock gate, with both settings of the scan multiplexers. test_mode is static
+# during scan test and holds every macro's A_MEN and A_BIST_MEN low.
 set_case_analysis 1 [get_ports test_mode]
 
 # Environment

@@ -133,9 +133,11 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Pair 0 accepted in the cycle of the pick overwrites the oldest slot
        before the lane phase reads it.
      - high
-     - Beats blocked from the cycle after the pick; the open flag is checked
-       again in that cycle and the pick dropped if set.
-     - ``test=hazards`` (pair 0 in the pick cycle)
+     - Beats blocked from the cycle after the pick; the open flag and
+       ``fill`` are checked again in that cycle, and the pick is dropped if
+       the channel is open or its window is no longer full.
+     - ``test=hazards`` (pair 0 in the pick cycle; pair 0 followed by a wrong
+       pair, swept across the pick)
    * - S5
      - A channel given a new satellite is fitted to the old satellite's
        window.

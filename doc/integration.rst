@@ -109,7 +109,7 @@ not change before it.
    * - ``smp_in_data``, ``smp_in_valid``, ``smp_out_data``, ``smp_out_valid``
      - ``smp_clk``
      - 6.1 ns
-   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``core_rst_n``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
      - 3.404 ns (40% of the period)
    * - ``fab_rst_n``, ``scan_in[8]``, ``scan_out[8]``
@@ -122,6 +122,15 @@ not change before it.
 In ``shift`` every port keeps its interface's clock and has 16 ns, 40% of the 40 ns
 shift period. The figures are those of constraints/func.sdc and constraints/shift.sdc
 and of the specification's limits.
+
+The two test controls are timed in one mode or none. ``scan_en`` is timed in
+``shift`` only, as data from its port to every scan flop and clock gate, against
+16 ns maximum and 0 ns minimum on ``core_clk``. In ``func`` and ``bist`` it is held
+low by case analysis and not timed, so the chip must hold it low there. ``test_mode``
+is static and timed in no mode. It is held low in ``func`` and ``bist`` and high in
+``shift`` by case analysis, so the chip must set it before a scan test starts and
+keep it until the test ends. The Liberty views are written in ``func`` and carry no
+arc from either port.
 
 Pins and supply taps
 --------------------

@@ -452,12 +452,13 @@ set, ``TABLE_VALID`` and its state-valid flag are set, its window is full
 (``fill`` = 64), no epoch is open, and the result FIFO has room for a record.
 Eligibility is registered, so it is one cycle old at the pick. In the cycle
 after the pick (the check cycle) the channel's beats are held back in the link
-receiver and its ``open`` flag is looked at again. If a pair 0 of the channel
-left the receiver in the cycle of the pick or the one before, the channel is
-open, the pick is dropped, and no state is read and no record written. The
-dropped channel still counts as the last one picked. A pair 0 that reaches the
-head of the receiver from the check cycle on waits there until the lane phase
-ends, so the window that the iteration reads is never touched.
+receiver and its ``open`` flag and ``fill`` are looked at again. If a pair 0 of
+the channel left the receiver in the cycle of the pick or the one before, the
+channel is open or its window has been cleared by a wrong pair after it, and
+the pick is dropped. A dropped pick reads no state and writes no record, and the
+channel still counts as the last one picked. A pair 0 that reaches the head of
+the receiver from the check cycle on waits there until the lane phase ends, so
+the window that the iteration reads is never touched.
 
 An iteration reads the channel's state, advances it to the window's oldest
 epoch, runs the lane phase over the 512 stored correlations, solves, and
@@ -482,7 +483,8 @@ Requests that meet
        write-back, never a mix, and the high half comes from the latch.
    * - Link beat of a channel and the pick of that channel
      - a pair 0 that left the receiver in the pick cycle or the one before
-       drops the pick. From the check cycle the channel's beats wait in the
+       drops the pick, whether the channel is then open or its window has
+       been cleared. From the check cycle the channel's beats wait in the
        receiver until the lane phase ends.
    * - Link write and lane read of the same bank in one cycle
      - the read goes first, and the write waits in the write staging for a

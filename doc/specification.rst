@@ -614,3 +614,16 @@ Every change after the freeze is listed here with its reason.
        to +0.051 ns on the frozen outline. The netlist grew to 94,168 cells,
        and the starting utilization on the frozen outline to 53.35%
        (runs/backend_run5.rst).
+   * - ``iter_sched`` drops a pick in the check cycle when the channel is open
+       or its window is no longer full (``fill`` below 64)
+     - A pair 0 of the picked channel in the cycle before the pick, followed
+       by a wrong pair in the pick cycle, overwrote the oldest slot and then
+       cleared the window and the open flag. The check looked at ``open``
+       only, so the iteration ran on the overwritten window and its record
+       and state were wrong with no flag. ``test=hazards`` failed on it
+       (runs/pick_check_scan_en.rst).
+   * - ``scan_en`` is left free in ``shift`` (constraints/shift.sdc) and in
+       the flow's shift rounds of hold repair
+     - Held at 1 by case analysis in ``shift`` and at 0 in the other modes,
+       the port and its tree to 9,288 scan flops and 649 clock gates
+       were timed in no mode (runs/pick_check_scan_en.rst).

@@ -25,6 +25,26 @@ proc read_corners {} {
   }
 }
 
+# Test ports by mode
+# Both are held low in capture. In shift, test_mode is held high and scan_en is left
+# free, as constraints/shift.sdc does, so that hold from the scan_en port is repaired.
+# Its setup is timed against the 40 ns shift period at sign-off. Against the
+# functional period of these sessions it would read as a miss of several ns and block
+# hold repair on its tree, so it is taken out of setup while the round runs.
+proc test_case {mode} {
+  if {[info exists ::scan_en_setup_off]} {
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    unset ::scan_en_setup_off
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+    set_false_path -setup -from [get_ports scan_en]
+    set ::scan_en_setup_off 1
+  }
+}
+
 # Setup and hold at both corners, one line each
 proc write_slack {file_name stage} {
   set summary [open $file_name w]

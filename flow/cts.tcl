@@ -312,16 +312,15 @@ if {[dict get $clock setup_repair]} {
 }
 
 # Hold in capture, then in shift
-# The second round holds scan_en and test_mode high, as the shift mode does, so that
-# hold is met with the scan muxes switched too. Left free, scan_en would be timed as
-# data into every flop.
+# The second round leaves scan_en free, so that hold is met with the scan multiplexers
+# switched and on the scan_en tree from its port.
 repair_timing -hold -hold_margin [dict get $clock hold_margin_ns] -setup_margin 0.0 \
   -max_utilization [dict get $clock max_utilization_pct]
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+test_case shift
 repair_timing -hold -hold_margin [dict get $clock hold_margin_ns] -setup_margin 0.0 \
   -max_utilization [dict get $clock max_utilization_pct]
 write_slack $out/9_cts_shift_timing.txt shift
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+test_case func
 
 # Slew and capacitance
 # Hold buffers in front of the macros left some bank inputs over their 0.6 ns slew limit.

@@ -64,14 +64,14 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   }
   dict set figures setup_slow_func_wns [worst_slack -corner slow -max]
   dict set figures setup_slow_func_tns [total_negative_slack -corner slow -max]
-  foreach mode {func shift} case {0 1} {
-    set_case_analysis $case [get_ports {scan_en test_mode}]
+  foreach mode {func shift} {
+    test_case $mode
     foreach corner {slow fast} {
       dict set figures hold_${corner}_${mode}_wns [worst_slack -corner $corner -min]
       dict set figures hold_${corner}_${mode}_tns [total_negative_slack -corner $corner -min]
     }
   }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  test_case func
   report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4 \
     > $out/${tag}_electrical.txt
   set figures [dict merge $figures [count_violations $out/${tag}_electrical.txt]]
@@ -370,15 +370,15 @@ proc fix_hold {margin guard slew_bound cells rounds} {
 }
 
 set hold_cells [dict get $eco hold_cells]
-foreach case {0 1} {
-  set_case_analysis $case [get_ports {scan_en test_mode}]
-  puts "hold cells, scan_en and test_mode at $case: [fix_hold $hold_margin [dict get $eco hold_setup_guard_ns] \
+foreach mode {func shift} {
+  test_case $mode
+  puts "hold cells in $mode: [fix_hold $hold_margin [dict get $eco hold_setup_guard_ns] \
     [dict get $eco hold_slew_bound_ns] \
     $hold_cells [dict get $eco hold_rounds]]"
 }
 puts [format "after hold, in this session: setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
   [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+test_case func
 
 # Test hook: ECO_TEST_DOWNSIZE=N takes the cells of the N worst setup paths down to
 # their smallest drive after the repair, a harmful change that the comparison must reject

@@ -135,10 +135,10 @@ write_slack $out/10_route_global_clock_timing.txt clock
 # is repaired in capture and in shift, as after the tree.
 set setup_miss [expr {[dict get $route setup_repair] && min([worst_slack -corner slow -max], [worst_slack -corner fast -max]) < 0}]
 set hold_miss [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min]) < 0}]
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+test_case shift
 write_slack $out/10_route_global_early_shift_timing.txt shift
 set hold_miss [expr {$hold_miss || min([worst_slack -corner slow -min], [worst_slack -corner fast -min]) < 0}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+test_case func
 # Slew and capacitance are repaired in every case: the macro antenna cells and the
 # routed wires took some macro inputs to 1.1 ns against their 0.6 ns limit.
 global_route -start_incremental
@@ -151,10 +151,10 @@ if {$setup_miss || $hold_miss} {
   }
   repair_timing -hold -hold_margin [dict get $route hold_margin_ns] -setup_margin 0.0 \
     -max_utilization [dict get $route max_utilization_pct]
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  test_case shift
   repair_timing -hold -hold_margin [dict get $route hold_margin_ns] -setup_margin 0.0 \
     -max_utilization [dict get $route max_utilization_pct]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  test_case func
 }
 puts "macro antenna cells added after repair: [add_macro_antennas]"
 detailed_placement

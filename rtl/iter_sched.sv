@@ -197,7 +197,9 @@ module iter_sched #(
   end
 
   assign pick = (fsm == IDLE) & (|eligible_held);
-  assign drop = (fsm == CHECK) & (|(chan_open & chan_select));
+  // A wrong pair or a clear in the pick cycle leaves the channel idle but its window
+  // cleared, so the check cycle drops the pick on a window that is no longer full too.
+  assign drop = (fsm == CHECK) & (|((chan_open | ~chan_full) & chan_select));
 
   // The picked channel's window fields are chosen by a one-hot copy of the channel, so
   // that no register drives the four hundred select loads of these multiplexers.

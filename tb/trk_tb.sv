@@ -17,6 +17,8 @@ module trk_tb;
   localparam int SWEEP_EARLY_CASE = 17;
   localparam int SWEEP_LATE_CASE = 18;
   localparam int FRESH_CASE = 19;
+  localparam int WRONG_PAIR_BEFORE = 4;
+  localparam int WRONG_PAIR_AFTER = 4;
   localparam int MEASURE_CYCLES = 117500;
 
   localparam real DRIVE_NS = 1.0;
@@ -1855,6 +1857,113 @@ module trk_tb;
 
   // window hazards
 
+  // Pair 0 taken in the given link cycle and a wrong pair 3 in the next. Both are queued
+  // one cycle ahead, after the driver has made that cycle's offer, so neither waits.
+  task automatic send_pair_zero_then_wrong(int channel, int epoch, longint cycle);
+    @(posedge core_clk);
+    #(SAMPLE_NS);
+    if (u_link.cycle >= cycle || !u_link.idle())
+      fail($sformatf("pair 0 due in link cycle %0d, still queued at cycle %0d", cycle, u_link.cycle));
+    while (u_link.cycle < cycle - 1) begin
+      @(posedge core_clk);
+      #(SAMPLE_NS);
+    end
+    u_link.push(channel, 0, stream_beat(channel, epoch, 0));
+    u_link.push(channel, 3, stream_beat(channel, epoch, 3));
+  endtask
+
+  // The wrong pair clears the window and leaves the channel idle, so its open flag is
+  // low again at the check. A pick made on the full window must still be dropped there,
+  // or the iteration reads a window whose oldest slot the pair 0 has overwritten. Offsets
+  // count link cycles from the head of the channel's first record.
+  task automatic sweep_wrong_pair(int channel);
+    int number = SWEEP_EARLY_CASE;
+    int epochs = step_epochs(number, 0);
+    longint lead = -1;
+    int dropped = 0;
+    int ran = 0;
+
+    u_results.ready_percent = 100;
+    for (int offset = WRONG_PAIR_AFTER; offset >= -WRONG_PAIR_BEFORE; offset--) begin
+      longint commit;
+      longint due;
+      bit clean;
+      bit fitted = 0;
+      string label = $sformatf("pair 0 at offset %0d from the first record's head, wrong pair after it", offset);
+      string origin;
+
+      // window of epochs 1 to 64, iterated back to back
+      start_case(number);
+      set_run(1);
+      send_epochs(channel, 0, epochs);
+      wait_link_idle();
+      commit = u_link.last_accept_cycle;
+
+      // The next pick falls at about the head of the first record. The first pass is
+      // late enough to see that head before its pair 0 is due, and the later passes
+      // predict it from the commit of the last epoch.
+      if (lead < 0) begin
+        do begin
+          @(posedge core_clk);
+          #(SAMPLE_NS);
+        end while (res_valid !== 1'b1 && u_link.cycle - commit < 2000);
+        if (res_valid !== 1'b1)
+          fail("no record within 2000 cycles of a full window");
+        lead = u_link.cycle - commit;
+      end
+      due = commit + lead + offset;
+      send_pair_zero_then_wrong(channel, epochs, due);
+      wait_link_idle();
+      if (u_link.last_accept_cycle != due + 1)
+        fail($sformatf("%s: the beats were not taken in cycles %0d and %0d", label, due, due + 1));
+      wait_records(channel, 1, 2000);
+      if (u_results.head_cycle != commit + lead)
+        fail($sformatf("%s: first record head %0d cycles after the commit, %0d on the first pass", label,
+                       u_results.head_cycle - commit, lead));
+      stop_engine();
+      wait_results_idle();
+
+      // outcome
+      clean = expect_count[channel] != 0 && expect_step[channel] == received[channel];
+      case (received[channel])
+        1: dropped++;
+        2: begin
+          if (!clean) begin
+            fail({label, ": the second record is not the untouched window's fit, so its iteration read",
+                  " a window that the pair 0 overwrote"});
+          end else begin
+            fitted = 1;
+            ran++;
+            if (dropped > 0)
+              fail({label, ": the iteration ran, though a later pair 0 dropped the pick"});
+          end
+        end
+        default: fail($sformatf("%s: %0d records, expected 1 or 2", label, received[channel]));
+      endcase
+
+      // state as the last clean record left it
+      origin = fitted ? "from the untouched window's fit" : "as before the pick";
+      for (int w = 0; w < 3; w++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [63:0] expected = expected_word(number, int'(fitted), w);
+        reg_read(state_address(channel, w, 0), low);
+        reg_read(state_address(channel, w, 1), high);
+        if ({high, low} !== expected)
+          fail($sformatf("%s: state word %0d is %016h, expected %016h %s", label, w, {high, low}, expected, origin));
+      end
+      expect_chan_status(channel, 0, 0, 1, epochs, label);
+      expect_status(LINK_ERR, LINK_ERR, label);
+      clear_link_error();
+    end
+    u_results.ready_percent = 90;
+
+    $display("hazards: pair 0 and a wrong pair, pick dropped %0d times, iteration on the untouched window %0d times",
+             dropped, ran);
+    if (dropped == 0 || ran == 0)
+      fail("the wrong pair sweep did not straddle the pick");
+  endtask
+
   task automatic test_hazards();
     int early = 0;
     int late = 0;
@@ -1924,6 +2033,8 @@ module trk_tb;
     $display("hazards: pair 0 before the pick %0d times, after it %0d times", early, late);
     if (early == 0 || late == 0)
       fail("the pair 0 sweep did not straddle the pick");
+
+    sweep_wrong_pair(channel);
 
     // state write clears the window
     channel = case_channel(FRESH_CASE);

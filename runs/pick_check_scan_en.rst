@@ -1,0 +1,85 @@
+Pick check and scan enable timing
+=================================
+
+Two faults after release 1.1, one in the RTL and one in the constraints. Both change
+the layout, so they go into one new build.
+
+Pick check
+----------
+
+A pick is made on eligibility registered one cycle earlier, and the check cycle after
+it dropped the pick only when the channel was open. A pair 0 of the picked channel
+that left the receiver in the cycle before the pick is written over the oldest slot in
+the pick cycle. If a wrong pair of the same channel is judged in that cycle, the
+writer clears the window and the open flag, so the check cycle saw a closed channel
+and let the iteration run on a window whose oldest slot had been overwritten. The
+record and the written-back state were wrong, and nothing flagged them.
+
+``iter_sched`` now drops the pick in the check cycle when the channel is open or its
+window is no longer full::
+
+   assign drop = (fsm == CHECK) & (|((chan_open | ~chan_full) & chan_select));
+
+The hazards run of the bench gained a sweep of a pair 0 followed by a wrong pair 3
+of the iterated channel, one link cycle at a time from four cycles after the head of
+its first record to four before. At each offset the run expects either a dropped pick
+(one record, state unchanged) or an iteration on the untouched window (the case's
+second record and state), and in both cases ``fill`` 0, ``open`` 0 and ``LINK_ERR``.
+
+On the RTL before the change, ``signoff run --only bench`` failed hazards alone::
+
+   FAIL  bench        16 of 17 items passed, 206 s
+     fail run/test=hazards: BENCH FAIL test=hazards, 5 errors, after: FAIL 218110.173 ns hazards: channel 5 record 1 mismatch (case 17)
+   FAIL ... pair 0 at offset -1 from the first record's head, wrong pair after it: the second record is not the untouched window's fit, so its iteration read a window that the pair 0 overwrote
+   hazards: pair 0 and a wrong pair, pick dropped 4 times, iteration on the untouched window 4 times
+
+The failing record (``00005002000126af 27d40fc8003cfde0 ffec772b02a1d9cc``) is what the
+reference model gives for the window with epoch 1's pair 0 replaced by epoch 65's.
+With the change, all twelve runs pass::
+
+   PASS  bench        17 of 17 items passed, 210 s
+   hazards: pair 0 and a wrong pair, pick dropped 5 times, iteration on the untouched window 4 times
+
+The hazards run grew from 245 to 332 us of simulated time (0.27 to 0.40 s). The sweep
+runs on channel 5, the channel whose case has expected records for the same window
+iterated twice, and the other channels share its generated logic.
+
+Scan enable
+-----------
+
+constraints/shift.sdc held ``scan_en`` at 1 by case analysis and constraints/func.sdc
+(read by bist too) at 0, so the port and its tree were timed in no mode. On the
+clock-tree database of release 1.1's rebuild, with estimated wires,
+``report_checks -from [get_ports scan_en]`` found no paths in ``func`` or in the old
+``shift``, for max or min, at either corner, while ``scan_in`` was timed to the chains'
+first flops in both. The shift mode's worst slacks were the same with and without the
+change (setup 3.710 ns slow, hold 0.047 ns fast), so nothing else moved.
+
+constraints/shift.sdc now leaves ``scan_en`` free, so it is timed as data against its
+16 ns budget and 0 ns minimum, with both settings of the scan multiplexers;
+``test_mode`` stays held high. On the same database:
+
+=======================  =================================================  ========
+check                    worst endpoint                                     slack
+=======================  =================================================  ========
+setup, slow, core_clk    ``u_iter_sched.u_state_gate.u_icg_clone_1/SCE``    15.89 ns
+setup, slow, fab_clk     ``u_ahb_slave.hrdata[5]_reg/SCE``                  16.89 ns
+setup, slow, smp_clk     ``u_smp_east.u_data_gate.u_icg/SCE``               16.79 ns
+hold, fast, core_clk     ``u_corr_store.g_bank[4].u_bank.rdata[36]_reg/SCE``  0.41 ns
+hold, fast, fab_clk      ``u_ahb_bridge.req_addr[9]_reg/SCE``                1.33 ns
+hold, fast, smp_clk      ``u_smp_west.out_data[81]_reg/SCE``                 1.19 ns
+=======================  =================================================  ========
+
+The tree that repair_design builds for 9,288 scan flops and 649 clock gates is up to
+17 buffers deep (6.8 ns at the slow corner), which the shift period allows many times
+over. No multicycle path is needed.
+
+The flow's shift rounds of hold repair (after the tree, on the global routes and in
+the hold ECO) used to hold ``scan_en`` at 1 as well. They now leave it free, as the
+shift mode does, through ``test_case`` in flow/backend.tcl. These sessions run with the
+functional constraints, against which ``scan_en``'s 6.8 ns tree reads as a setup miss
+of about 10 ns that would block hold repair on it, so its setup is taken out while a
+shift round runs and timed at sign-off against the shift period.
+
+doc/integration.rst now says in which mode each test control is timed: ``scan_en`` in
+``shift`` only, ``test_mode`` in none, since it is static during a test.
