@@ -9,6 +9,16 @@ accumulator of the normal equations and an LDL solver. Fitted states leave on a 
 valid/ready stream; an AHB-Lite slave loads tables and states and runs the memory BIST.
 The block holds 11 SRAM macros.
 
+## After release 1.1
+
+Two changes were made after release 1.1 (runs/pick_check_scan_en.rst, and the list of
+post-freeze changes in doc/specification.rst). The check cycle of an iteration now
+drops a pick whose window is no longer full, which a pair 0 followed by a wrong pair
+around the pick could leave overwritten, and `scan_en` is timed in the shift mode
+instead of being held there by case analysis. The bench's hazards run covers the
+first. Their layout is a new build from an empty folder; until its sign-off is
+recorded here, the figures below are release 1.1's and do not describe this RTL.
+
 ## Release 1.1
 
 Release 1.1 is the layout with the planned clock trees of doc/specification.rst
@@ -18,7 +28,7 @@ a clean checkout of commit 5ad7d8d with an empty build folder (`runs/signoff.csv
 committed as f6a876e with `signoff/pending` emptied), from
 `signoff run signoff/trk_engine.toml --release` on that build from a clean checkout of
 f6a876e, and from the project's own checks in the same make (runs/release_1_1.rst).
-The release is this commit: its build inputs are 5ad7d8d's, and the tap map in
+The release is commit 84321c5: its build inputs are 5ad7d8d's, and the tap map in
 `doc/generated/` is the release layout's.
 
 **Status: signed off by the sign-off command, with one own check missed in the
