@@ -92,6 +92,14 @@ proc update_routes_as_extracted {} {
   global_route -start_incremental
   estimate_as_extracted
 }
+# A cell resized by replace_cell leaves its nets marked for a new estimate, and only an
+# estimate on placement clears the mark. The global routes' estimate leaves it, so the
+# next buffer insertion stopped with EST-0104 after a late root buffer was resized. The
+# estimate on placement is overwritten by the routes' estimate that follows.
+proc update_routes_after_resize {} {
+  estimate_parasitics -placement
+  update_routes_as_extracted
+}
 dict for {layer adjustment} [dict get $route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -116,7 +124,7 @@ puts "clock slew buffers on global routes: [clock_slew_buffers {core_clk fab_clk
 set balance [settings balance $::env(FLOW_DIR)/clock_tree.toml]
 set late_quantile [dict get $balance late_quantile]
 puts "core_clk late root buffers made stronger on global routes: \
-  [speed_late core_clk [dict get $balance late_margin_ns] update_routes_as_extracted]"
+  [speed_late core_clk [dict get $balance late_margin_ns] update_routes_after_resize]"
 foreach clock_name {core_clk smp_clk fab_clk} {
   puts "clock balance buffers on global routes $clock_name: [balance_tree $clock_name [dict get $skew_bounds $clock_name] \
     [dict get $balance margin_ns] [dict get $balance buffer] [dict get $balance step_ns] $late_quantile update_routes_as_extracted]"
