@@ -83,3 +83,22 @@ shift round runs and timed at sign-off against the shift period.
 
 doc/integration.rst now says in which mode each test control is timed: ``scan_en`` in
 ``shift`` only, ``test_mode`` in none, since it is static during a test.
+
+New build
+---------
+
+The first build of these changes from an empty folder (commit 00cd188) stopped in
+global routing::
+
+   core_clk late root buffers made stronger on global routes:  1
+   [ERROR EST-0104] inconsistent parasitics state
+
+The global routes' step makes a late root buffer stronger when its sinks are the
+latest, and the release 1.1 build never had to (0 there, 2 at the tree stage). The
+resize marks the buffer's nets for a new estimate. An estimate on placement clears
+that mark and the global routes' estimate does not, so the next balance buffer's
+insertion refused to start. The step now estimates on placement after such a resize,
+before the routes' estimate that replaces it (commit eca17b2). A session started from
+the same tree database then went through the resize (1 buffer) and the balance steps
+(503 balance and 268 lead buffers) without a stop. The build was started again from an
+empty folder.
