@@ -349,6 +349,19 @@ Open:
   31,068 compare points on 20,000 random cycles), equivalence and that comparison
   hold `scan_en` at 0, the crossings check is structural, and power leaves out
   glitches.
+* Limits of the hazards run's sweeps. The wrong-pair sweep runs on channel 5 alone,
+  with one configuration, since only that case's channel has expected records for
+  the same window iterated twice; the other channels share its generated logic. It
+  shows that the channel waits for new epochs by `fill` 0 in `CHAN_STATUS` after
+  clearing `RUN`, not by watching the engine stay idle with `RUN` set. Its timing
+  rests on the head of the first record and a fixed iteration length, which it
+  checks. The older pair 0 sweep sends no wrong pair, counts an offset only where
+  exactly one case's records match, and reads back neither the state nor
+  `CHAN_STATUS` at each offset.
+* A state write or the end of a BIST run that clears a channel at its pick would
+  leave the same gap as a wrong pair. AHB latency and the refusal of state writes and
+  BIST starts while `RUN` or `BUSY` is set keep both apart from a pick, and the check
+  cycle's look at `fill` would drop such a pick too; no test drives one.
 * A weakness listed here, not a failed check: the AHB slave does not mask its address
   phase while `fab_rst_n` is asserted, so a NONSEQ seen in reset gets a zero-wait OKAY
   and is not performed. It is safe because AMBA requires masters to drive IDLE in
