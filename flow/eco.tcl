@@ -699,6 +699,37 @@ if {$markers} { error "routing left $markers markers, listed in ${output}_drc.rp
 write_db $out/${output}_unchecked.odb
 if {$changed || $removed} {
   set output_figures [extract_figures ${output}_unchecked]
+
+  # Nets written back open
+  # Release 1.2's first setup ECO wrote four rerouted clock branch nets back with a
+  # Metal5 run reduced to a single point, so that their extraction left loads unreached
+  # (clock_branch_core_clk_north_3_6_net lost 22 um). Such nets lose their wires and
+  # are routed again from their guides, and the result is extracted once more.
+  set reroutes 0
+  while {[dict get $output_figures open_nets] > 0 && $reroutes < [dict get $eco open_net_rounds]} {
+    incr reroutes
+    set names {}
+    foreach line [split [read [open $out/${output}_unchecked_opens.txt]] "\n"] {
+      if {[llength $line]} { lappend names [lindex $line 0] }
+    }
+    puts "reroute round $reroutes: [llength $names] open nets, $names"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "open net $name has no wire in the database" }
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_changes
+    set markers 0
+    foreach line [split [read [open $out/${output}_drc.rpt]] "\n"] {
+      if {[regexp {^violation type} $line]} { incr markers }
+    }
+    if {![design_is_routed]} { error "nets left unrouted" }
+    if {$markers} { error "routing left $markers markers, listed in ${output}_drc.rpt" }
+    write_db $out/${output}_unchecked.odb
+    set output_figures [extract_figures ${output}_unchecked]
+  }
 } else {
   foreach suffix {slow.spef fast.spef figures.txt electrical.txt antennas.txt opens.txt} {
     file copy -force $out/${input}_$suffix $out/${output}_unchecked_$suffix
@@ -738,6 +769,7 @@ puts $summary "largest_displacement_um $largest"
 puts $summary "changes_undone $undone"
 puts $summary "drc_markers $markers"
 puts $summary "antenna_rounds $rounds"
+puts $summary "reroute_rounds [expr {[info exists reroutes] ? $reroutes : 0}]"
 puts $summary ""
 puts $summary [join $table "\n"]
 puts $summary ""
