@@ -160,10 +160,9 @@ The same make then ran every own check and failure case on ``final.odb``:
   check-views-lef-fails, bist-final-stuck (bank 5 reads FAIL in ``BIST_MAP``, the
   other ten PASS), clock-inventory-fails and check-spef-opens-fails.
 
-So the make ended with ``make signoff failed: check-pin-map``: release 1.1's make
-signoff did not pass every own check, and this is listed as a miss. A ``make signoff``
-of the committed release from an empty build folder, whose tap map is now this
-layout's, was not run again (about 4 h 40 min on this machine).
+So the make ended with ``make signoff failed: check-pin-map``. A second make of the
+committed release, whose tap map is this layout's, is recorded below and passed every
+step.
 
 The release run
 ---------------
@@ -193,6 +192,31 @@ CI
 ``.ci/run`` on a clean clone of commit 5ad7d8d with an empty HOME, pinned to cores 8
 to 14 beside the build's first stages, passed all seven steps in 13 min 23 s (the
 function checks 13 min 21 s, the flow through global placement 9 min 13 s).
+
+The second make
+---------------
+
+A clean clone of commit 84321c5 (the release, its tap map rewritten), beside the locked
+files, with ``build/`` linked to an empty folder, ran
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` at the default ``THREADS=8``
+while another build used the other cores:
+
+==========================================  =========
+step                                        minutes
+==========================================  =========
+synthesis to the hand-off views             158
+sign-off command (8 jobs; DRC 65 min)       65
+own checks and failure cases                34
+==========================================  =========
+
+The sign-off command gave ``SIGNOFF PASS trk_engine: 29 passed`` with the record
+run's figures (setup_slack_ns=0.22296, hold_slack_ns=0.042059, power_mw=73.783,
+timed_endpoints=64165), and the ``runs/signoff.csv`` it wrote equals the committed
+one. The clock report read core_clk 0.366 ns at the slow corner and 0.220 ns at the
+fast one, fab_clk 0.159 ns, smp_clk 0.139 ns and macro leads 0.747 to 0.952 ns, as
+before. ``check-pin-map`` printed ``PASS pin_order.csv`` and ``PASS tap_map.csv``,
+every other own check passed, every failure case failed its bad input, and the make
+ended with ``make signoff: every step passed``.
 
 Release 1.0 beside release 1.1
 ------------------------------

@@ -83,3 +83,4 @@ drt_release11,route_detail (release 1.1 build; ECO stage's extraction),-0.227,-0
 eco_setup_release11,eco_setup (release 1.1 build; flow extraction),0.071,0.000,0.029,,0,
 eco_hold_release11,eco_hold (release 1.1 build; flow extraction),0.071,0.000,0.032,,0,
 signoff_release11,signoff record run and release run (release 1.1),0.223,,0.042,,0,1800523
+signoff_release11_second,signoff second make of 84321c5 (release 1.1; every step passed),0.223,,0.042,,0,1800523

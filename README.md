@@ -31,10 +31,12 @@ f6a876e, and from the project's own checks in the same make (runs/release_1_1.rs
 The release is commit 84321c5: its build inputs are 5ad7d8d's, and the tap map in
 `doc/generated/` is the release layout's.
 
-**Status: signed off by the sign-off command, with one own check missed in the
-release make.** Both sign-off runs give **SIGNOFF PASS** on the same clean build, and
-`signoff/pending` is empty; the project's `check-pin-map` failed in that make on a
-stale committed table and passed once the table was rewritten (below).
+**Status: signed off.** Both sign-off runs give **SIGNOFF PASS** on the same clean
+build, and `signoff/pending` is empty. A second `make signoff SIGNOFF_ARGS=--record`
+of commit 84321c5 from an empty build folder passed every step, the sign-off command
+and every own check and failure case, and wrote a `runs/signoff.csv` equal to the
+committed one. The first make had failed `check-pin-map` on a stale committed table
+(below).
 
 * The record run passed all 29 of the sign-off command's checks that apply (frozen,
   rebuilt, levels, faults and record not applicable), `lock` and `clocks` among them:
@@ -54,9 +56,10 @@ stale committed table and passed once the table was rewritten (below).
   0.23 mA a tap off; the pin order and the tap positions matched). The tap map is
   written from sign-off's IR run, so it was rewritten from the record run's
   (flow/pin_map.py, as `make pin-map` runs it) and committed, and `make check-pin-map`
-  on the same build then passed. A second clean `make signoff` with the new tap map
-  was not run, so "every own check passes in one make" is not shown for this
-  release.
+  on the same build then passed. The second clean make of 84321c5, with the new tap
+  map, ended with `make signoff: every step passed` (2 h 38 min to the sign-off step,
+  65 min of sign-off with 8 jobs, 34 min of own checks). Its sign-off figures, clock
+  report and record equal the first make's.
 * The build took 3 h 5 min to the sign-off step at `THREADS=8`, the sign-off
   command 80 min with 15 jobs and the own checks 37 min. Its figures equal, figure for
   figure, those of the earlier build of the same flow files assembled in one folder
@@ -194,7 +197,7 @@ frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
 | Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.747 to 0.952 ns | **0.404 to 0.857 ns** | `make check-clock` |
 | Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains shifted through) | same | own checks |
 | Floorplan rules | pass | 33 of 33 | same | `make check-floorplan` |
-| Pin order and tap map against the layout | equal | pin order equal; **tap map failed** (release 1.0's currents), passes after rewriting it from the record run's IR run | pass | `make check-pin-map` |
+| Pin order and tap map against the layout | equal | equal in the second make of 84321c5 (the first make failed on release 1.0's tap currents) | pass | `make check-pin-map` |
 | Open nets in the hand-off parasitics | none | none, slow and fast (128,572 nets) | not checked | `make check-spef-opens` |
 | Netlist-to-RTL comparison | pass | pass (7 of 7 items; not a full proof, see above) | same | sign-off |
 | DRC (kit deck and extra decks), LVS | clean | 0 DRC markers, LVS clean (macros black-boxed) | same | sign-off |
@@ -326,12 +329,10 @@ views, the pin order and tap map, and the integration notes.
 
 Open:
 
-* `check-pin-map` failed in release 1.1's `make signoff`: the committed tap map held
-  release 1.0's tap currents. It was rewritten from the record run's IR run and
-  passes on the same build, but no second clean `make signoff` has shown every own
-  check passing in one make. The check compares a table that only a sign-off run of
-  the layout can write, so the first make of any changed layout fails it; the
-  flow was not changed for that.
+* `check-pin-map` compares the committed tap map with one written from the sign-off
+  run's IR run, so the first `make signoff` of any changed layout fails it until the
+  map is rewritten and committed (release 1.1's first make did). The flow was not
+  changed for that.
 * Setup was not met on the global routes before detailed routing in release 1.1
   (-0.319 ns after repair); the setup ECO on the extraction closed it.
 * The balance adds 1,675 `sg13g2_buf_2` to core_clk (435 at the tree stage, 902 on
