@@ -102,3 +102,39 @@ before the routes' estimate that replaces it (commit eca17b2). A session started
 the same tree database then went through the resize (1 buffer) and the balance steps
 (503 balance and 268 lead buffers) without a stop. The build was started again from an
 empty folder.
+
+The second start, from an empty folder at commit eca17b2, went through global and
+detailed routing. Its setup ECO was then refused::
+
+   open_nets_count                         0            4  worse
+   result rejected: worse in open_nets
+
+The router had written four rerouted clock branch nets back with a Metal5 run
+reduced to a single point. On ``clock_branch_core_clk_north_3_6_net`` the detailed
+route had a Metal5 path from (1853.28, 1740.48) to (1875.36, 1740.48) um, and the ECO's
+route kept both via stacks but wrote that path as one point, so the extraction left
+``clock_head_core_clk_77/A`` unreached. Every pin of the four nets still had its via
+stack. The routing rule was already lifted, so this is not the rule nets' fault seen
+in release 1.1's first setup ECO. Its cause in the router was not traced.
+
+The ECO now strips the wires of the nets that its extraction finds open, routes them
+again from their guides and extracts once more, for up to two rounds (commit
+fedb8a0). Run on the same detailed routes in the same folder, one round mended all
+four nets and the setup ECO was accepted:
+
+=========================  ===============  ============
+figure                     detailed route   setup ECO
+=========================  ===============  ============
+setup, slow, func          -0.232 ns        +0.174 ns
+hold, fast, func / shift   +0.003 ns        +0.035 ns
+open extracted nets        0                0
+markers, antennas          0, 0             0, 0
+=========================  ===============  ============
+
+Through this point the build reads better than release 1.1's: setup -0.101 ns on the
+global routes after repair (release 1.1: -0.319 ns), -0.232 ns after detailed routing
+(-0.227 ns), with no overflow and no marker. Its ECO's clock balance added 932 buffers
+to core_clk against release 1.1's 339.
+
+This build is not a release record, since it was resumed after a flow change. Its
+later stages and sign-off are recorded below when they end.

@@ -84,3 +84,7 @@ eco_setup_release11,eco_setup (release 1.1 build; flow extraction),0.071,0.000,0
 eco_hold_release11,eco_hold (release 1.1 build; flow extraction),0.071,0.000,0.032,,0,
 signoff_release11,signoff record run and release run (release 1.1),0.223,,0.042,,0,1800523
 signoff_release11_second,signoff second make of 84321c5 (release 1.1; every step passed),0.223,,0.042,,0,1800523
+cts_pick_check,cts (pick check and scan_en build from an empty folder),-0.388,-32.490,0.039,,,
+grt_pick_check,global_route (same build; after repair),-0.101,-0.410,0.051,0,,
+drt_pick_check,route_detail (same build; ECO stage's extraction),-0.232,-0.613,0.003,,0,
+eco_setup_pick_check,eco_setup (same build resumed with the open-net reroute; flow extraction),0.174,0.000,0.035,,0,
