@@ -16,8 +16,17 @@ post-freeze changes in doc/specification.rst). The check cycle of an iteration n
 drops a pick whose window is no longer full, which a pair 0 followed by a wrong pair
 around the pick could leave overwritten, and `scan_en` is timed in the shift mode
 instead of being held there by case analysis. The bench's hazards run covers the
-first. Their layout is a new build from an empty folder; until its sign-off is
-recorded here, the figures below are release 1.1's and do not describe this RTL.
+first. Their layout is not signed off yet, so the figures below are release 1.1's and
+do not describe this RTL.
+
+The first build of these changes from an empty folder needed two flow mends on the
+way (runs/pick_check_scan_en.rst): an estimate after a clock buffer resize on the
+global routes, without which the next balance buffer stopped with EST-0104, and a
+reroute of nets that the router writes back open in an ECO, which four clock branch
+nets of its setup ECO needed. Resumed with both, it met setup on the extraction after
+the setup ECO (+0.174 ns, hold +0.035 ns, no open net). A release needs one
+`make signoff SIGNOFF_ARGS=--record` of the mended flow from an empty build folder
+and a release run on that build; neither has been run.
 
 ## Release 1.1
 
