@@ -136,5 +136,21 @@ global routes after repair (release 1.1: -0.319 ns), -0.232 ns after detailed ro
 (-0.227 ns), with no overflow and no marker. Its ECO's clock balance added 932 buffers
 to core_clk against release 1.1's 339.
 
-This build is not a release record, since it was resumed after a flow change. Its
-later stages and sign-off are recorded below when they end.
+This build is not a release record, since it was resumed after a flow change.
+
+The rest of that build
+----------------------
+
+The hold ECO was accepted (setup +0.174 ns, hold +0.212 ns slow and +0.051 ns fast,
+no open net), and the make went on to the sign-off command and the own checks
+(``make signoff SIGNOFF_JOBS=12 BACKEND_CPUS=7-14``, without ``--record``). The
+sign-off command gave ``SIGNOFF FAIL``: 29 checks passed, and ``record`` failed 3 of
+its 18 items, since the committed ``runs/signoff.csv`` was still release 1.1's
+(power 76.139 against 73.783 mW, 74,302 timed endpoints against 64,165, 15 exceptions
+against 16). Its figures: setup +0.331 ns, hold +0.051 ns, 134,938 placed cells. The
+own checks failed ``check-clock`` (core_clk 0.465 ns against 0.40 ns at the slow
+corner, in every mode) and ``check-pin-map`` (release 1.1's tap map); every other own
+check passed and every failure case failed its bad input. Release 1.2
+(runs/release_1_2.rst) is one clean make of the same flow files: its stage databases
+through the hold ECO are equal byte for byte to this build's, and so is every figure
+of its sign-off report but the bench's simulation time.

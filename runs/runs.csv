@@ -88,3 +88,4 @@ cts_pick_check,cts (pick check and scan_en build from an empty folder),-0.388,-3
 grt_pick_check,global_route (same build; after repair),-0.101,-0.410,0.051,0,,
 drt_pick_check,route_detail (same build; ECO stage's extraction),-0.232,-0.613,0.003,,0,
 eco_setup_pick_check,eco_setup (same build resumed with the open-net reroute; flow extraction),0.174,0.000,0.035,,0,
+signoff_release12,signoff record make of ff95c62 (release 1.2; SIGNOFF PASS; check-clock and check-pin-map failed),0.331,,0.051,,0,1823610

@@ -9,24 +9,73 @@ accumulator of the normal equations and an LDL solver. Fitted states leave on a 
 valid/ready stream; an AHB-Lite slave loads tables and states and runs the memory BIST.
 The block holds 11 SRAM macros.
 
-## After release 1.1
+## Release 1.2
 
-Two changes were made after release 1.1 (runs/pick_check_scan_en.rst, and the list of
-post-freeze changes in doc/specification.rst). The check cycle of an iteration now
-drops a pick whose window is no longer full, which a pair 0 followed by a wrong pair
-around the pick could leave overwritten, and `scan_en` is timed in the shift mode
-instead of being held there by case analysis. The bench's hazards run covers the
-first. Their layout is not signed off yet, so the figures below are release 1.1's and
-do not describe this RTL.
-
-The first build of these changes from an empty folder needed two flow mends on the
-way (runs/pick_check_scan_en.rst): an estimate after a clock buffer resize on the
+Release 1.2 is the layout of two changes made after release 1.1
+(runs/pick_check_scan_en.rst, and the list of post-freeze changes in
+doc/specification.rst): the check cycle of an iteration drops a pick whose window is
+no longer full, which a pair 0 followed by a wrong pair around the pick could leave
+overwritten, and `scan_en` is timed in the shift mode instead of being held there by
+case analysis. The bench's hazards run covers the first. The build needed two flow
+mends, both in the release's flow: an estimate after a clock buffer resize on the
 global routes, without which the next balance buffer stopped with EST-0104, and a
 reroute of nets that the router writes back open in an ECO, which four clock branch
-nets of its setup ECO needed. Resumed with both, it met setup on the extraction after
-the setup ECO (+0.174 ns, hold +0.035 ns, no open net). A release needs one
-`make signoff SIGNOFF_ARGS=--record` of the mended flow from an empty build folder
-and a release run on that build; neither has been run.
+nets of the setup ECO need.
+
+Its figures come from one `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of commit ff95c62 with an empty build folder (`runs/signoff.csv`, committed as
+b335e0a), from `signoff run signoff/trk_engine.toml --release` on that build
+from a clean checkout of b335e0a, and from the project's own checks in the same
+make (runs/release_1_2.rst). The release is the commit that adds this section: its
+build inputs are ff95c62's, and the tap map in `doc/generated/` is the release
+layout's.
+
+**Status: SIGNOFF PASS, with one own check missed.** Both sign-off runs give
+**SIGNOFF PASS** on the same clean build, and `signoff/pending` is empty. The
+project's clock report fails its own bound: core_clk's register skew is **0.465 ns**
+at the slow corner against the 0.40 ns derived in doc/specification.rst (release 1.1:
+0.366 ns). Timing is met with that spread in every mode and corner at sign-off.
+
+* The record run passed all 29 of the sign-off command's checks that apply (frozen,
+  rebuilt, levels, faults and record not applicable): **SIGNOFF PASS**. Setup
+  +0.331 ns and hold +0.051 ns, the worst of every mode and corner; 76.14 mW at the
+  workload; DRC with the kit's extra decks and LVS clean.
+* The release run on the same build gave **SIGNOFF PASS** with `lock` and `record`
+  (18 of 18 items, against the committed `runs/signoff.csv`) among 30 passed;
+  frozen, rebuilt, levels and faults not applicable. Its figures equal the record
+  run's.
+* `make check-clock` **fails** in every mode at the slow corner: core_clk spreads
+  0.465 ns, from 2.015 ns (`u_iter_sched.u_normal_acc.arrived_reg`) to 2.480 ns
+  (bank 5's request data registers); at the fast corner it spreads 0.241 ns, within
+  the bound. The macro leads (0.744 to 0.942 ns), smp_clk (0.134 ns) and fab_clk
+  (0.091 ns) are within their bounds. The cause: the setup ECO's legalization undid 26 changes next to repair
+  buffers that found no site, and with them the balance buffers of 37 leaf groups
+  (128 registers) that its balance had found early: the lanes' gates, the result
+  slots and the region of the state store and BIST. A mend of the flow is not in
+  this release.
+* `check-pin-map` failed in the make, as the first make of any changed layout does:
+  the committed tap map was release 1.1's. It was rewritten from the record run's IR
+  run (flow/pin_map.py, as `make pin-map` runs it) and committed with the release,
+  and `make check-pin-map` on the same build then passed. Every other own check
+  passed, and every failure case failed its bad input.
+* Against release 1.1: 74,302 timed endpoints (64,165), since `scan_en` is now timed
+  in shift; 15 exceptions (16); 134,938 placed cells (132,135); 76.14 mW (73.78), of
+  which the clock network draws 27.89 mW (25.82), with 932 balance buffers placed in
+  the setup ECO against 339. Clock slew at the typical corner is 70.5 ps (41.9) and
+  the worst current density at 1.25 times the workload's power 64.8% of the limit
+  (52.2%), both within their bounds.
+* Sign-off's own notes: the netlist-to-RTL comparison is not a full proof (784 of
+  31,068 compare points, the lanes' `amp_h_7` registers, rest on 20,000 random
+  cycles); equivalence and that comparison are made with `scan_en` at 0 only; the
+  crossings check is structural; power leaves out glitches; DRC does not check
+  density, and the macros are black boxes in DRC and LVS.
+
+![Release 1.2, routed, filled](runs/layout_release_1_2.png)
+
+![Release 1.2, core_clk tree](runs/clock_tree_release_1_2.png)
+
+The pictures are made by `make picture-final` and `make picture-clock` from the
+release build's `final.odb`, as for release 1.1 (below).
 
 ## Release 1.1
 
@@ -173,47 +222,48 @@ channels between the bank pairs carry less logic than the columns round them.
 
 ## Targets and results
 
-"Sign-off" below is release 1.1's record run: the sign-off step of one
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 5ad7d8d with an
+"Sign-off" below is release 1.2's record run: the sign-off step of one
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit ff95c62 with an
 empty build folder (SIGNOFF PASS), and the own checks are those of the same make on
-the same final database. Release 1.0's figure (run 9, runs/backend_run9.rst) is given
-where it differs. Earlier runs are named where a figure comes from them: run 4 is the
-frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
+the same final database. Release 1.1's figures are its record run's
+(runs/release_1_1.rst), and release 1.0's are in runs/release_1_1.rst and
+runs/backend_run9.rst. Earlier runs are named where a figure comes from them: run 4
+is the frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| Target | Specification | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Cycles per channel-iteration | at most 400 | 369 | 369 | bench `test=workload`, sign-off |
 | Iterations per ms | at least 290 | 318 | 318 | bench `test=workload`, sign-off |
-| Bench runs | at most 12, under 40 s | 12 runs, all pass (17 of 17 items); 6.7 s of RTL simulation (`rtl_simulation_s`) | 9.2 s | sign-off |
+| Bench runs | at most 12, under 40 s | 12 runs, all pass (17 of 17 items); 5.8 s of RTL simulation (`rtl_simulation_s`) | 6.7 s | sign-off |
 | Line and branch coverage | 90% each | 99.85% / 99.69% | same | sign-off |
 | Mutants caught | 85% / 70% (control) | 100% / 100% | same | sign-off |
 | Gate simulation, final netlist | every run from 4 starts | pass (24 of 24 items, BIST run included) | pass | sign-off |
 | BIST on the final netlist | every macro's March passes; a stuck bit fails its macro | all 11 macros pass; a stuck data bit on bank 5 reads FAIL in `BIST_MAP`, the other ten PASS | same | `make bist-final`, `make bist-final-stuck` |
-| Cells at synthesis | planned 95,000, at most 190,000 | 94,149 (93,719 counted by sign-off) | same netlist | sign-off |
-| Cells without fill, final | | 132,135 | 129,974 | sign-off `placed_cells`, layout picture |
+| Cells at synthesis | planned 95,000, at most 190,000 | 95,653 (95,223 counted by sign-off) | 94,149 (93,719) | sign-off |
+| Cells without fill, final | | 134,938 | 132,135 | sign-off `placed_cells` |
 | Die outline | 2,952.48 x 1,844.64 um, 5.446 mm2, aspect 1.59 to 1.61 | as specified, aspect 1.6006 | same | sign-off |
-| Starting utilization | at most 55% | 53.37% | same | `make check-floorplan` |
-| Setup, func, slow, placed (ideal clocks) | WNS no worse than -0.43 ns | -0.014 ns, TNS -0.02 ns, wires at 1.12 x nominal | same placement | `8_check_setup.txt` |
-| Setup on global routes, slow | WNS >= 0 before detailed routing | **-0.319 ns**, TNS -1.27 ns after repair (not met; closed by the setup ECO) | -0.150 ns | `10_route_global` |
+| Starting utilization | at most 55% | 53.56% | 53.37% | `make check-floorplan` |
+| Setup on global routes, slow | WNS >= 0 before detailed routing | **-0.101 ns**, TNS -0.41 ns after repair (not met; closed by the setup ECO) | **-0.319 ns** | `10_route_global` |
 | Global routing overflow | 0 | 0 | 0 | `10_route_global` |
-| Detailed routing markers, antennas | 0 | 0 and 0, and in both ECOs | 0 and 0 | stages 11 to 13 |
-| Setup, sign-off, every mode and corner | WNS >= 0 | +0.223 ns slow (func and bist); +1.875 ns typical, +2.660 ns fast; shift +3.879 / +5.607 / +6.483 ns | +0.134 / +1.727 / +2.608 ns; shift +2.342 ns slow | sign-off |
-| Hold, sign-off, every mode and corner | WNS >= 0 | +0.042 ns fast (every mode); +0.240 ns slow, +0.134 ns typical | +0.013 / +0.067 / +0.084 ns | sign-off |
+| Detailed routing markers, antennas | 0 | 0 and 0, and in both ECOs | same | stages 11 to 13 |
+| Setup, sign-off, every mode and corner | WNS >= 0 | +0.331 ns slow (func and bist); +1.823 ns typical, +2.632 ns fast; shift +3.628 / +5.447 / +6.451 ns | +0.223 / +1.875 / +2.660 ns; shift +3.879 / +5.607 / +6.483 ns | sign-off |
+| Hold, sign-off, every mode and corner | WNS >= 0 | +0.051 ns fast (every mode); +0.235 ns slow, +0.131 ns typical | +0.042 / +0.240 / +0.134 ns | sign-off |
+| Timed endpoints, exceptions | | 74,302; 15 (`scan_en` timed in shift) | 64,165; 16 | sign-off |
 | Slew, load and fanout | Liberty limits | none over (28 of 28 items) | same | sign-off |
-| Clock slew at the typical corner, port skew | at most 150 ps; 0.5 ns | 41.9 ps worst; port skew 0.192 ns (33 of 33 items) | 119 ps; 0.366 ns | sign-off |
-| core_clk register skew | at most 0.40 ns | 0.366 ns slow, 0.220 ns fast | **0.740 ns** | `make check-clock` |
-| smp_clk skew between the pockets | at most 0.20 ns | 0.139 ns | 0.150 ns | `make check-clock` |
-| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.747 to 0.952 ns | **0.404 to 0.857 ns** | `make check-clock` |
+| Clock slew at the typical corner, port skew | at most 150 ps; 0.5 ns | 70.5 ps worst; port skew 0.208 ns (33 of 33 items) | 41.9 ps; 0.192 ns | sign-off |
+| core_clk register skew | at most 0.40 ns | **0.465 ns** slow (missed), 0.241 ns fast | 0.366 ns, 0.220 ns | `make check-clock` |
+| smp_clk skew between the pockets | at most 0.20 ns | 0.134 ns | 0.139 ns | `make check-clock` |
+| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.744 to 0.942 ns | 0.747 to 0.952 ns | `make check-clock` |
 | Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains shifted through) | same | own checks |
-| Floorplan rules | pass | 33 of 33 | same | `make check-floorplan` |
-| Pin order and tap map against the layout | equal | equal in the second make of 84321c5 (the first make failed on release 1.0's tap currents) | pass | `make check-pin-map` |
-| Open nets in the hand-off parasitics | none | none, slow and fast (128,572 nets) | not checked | `make check-spef-opens` |
+| Floorplan rules | pass | 33 of 33 | 33 of 33 | `make check-floorplan` |
+| Pin order and tap map against the layout | equal | equal after the tap map was rewritten from the record run (the make failed on release 1.1's tap currents) | equal | `make check-pin-map` |
+| Open nets in the hand-off parasitics | none | none, slow and fast (131,411 nets) | none | `make check-spef-opens` |
 | Netlist-to-RTL comparison | pass | pass (7 of 7 items; not a full proof, see above) | same | sign-off |
 | DRC (kit deck and extra decks), LVS | clean | 0 DRC markers, LVS clean (macros black-boxed) | same | sign-off |
-| Workload power | | 73.78 mW at the slow corner, 25.82 mW of it in the clock network | 73.54 mW | sign-off |
-| Static IR drop at the workload's power | 1.6% per rail | 0.621% VDD / 0.655% VSS (sign-off); 0.629% / 0.664% (`make ir-final`) | 0.62% / 0.67% | sign-off |
-| Static IR drop at 1.25 x the workload's power | 2% per rail | 0.767% VDD / 0.808% VSS at 93.13 mW | 0.778% / 0.826% | `make ir-final` |
-| Current density at 1.25 x workload power | 70% of the LEF limit | 52.2% worst, on a Metal1 VDD rail | 62.4% | `make check-current` on sign-off's IR run |
+| Workload power | | 76.14 mW at the slow corner, 27.89 mW of it in the clock network | 73.78 mW, 25.82 mW | sign-off |
+| Static IR drop at the workload's power | 1.6% per rail | 0.643% VDD / 0.659% VSS (sign-off); 0.651% / 0.667% (`make ir-final`) | 0.621% / 0.655% | sign-off |
+| Static IR drop at 1.25 x the workload's power | 2% per rail | 0.798% VDD / 0.821% VSS | 0.767% / 0.808% | `make ir-final` |
+| Current density at 1.25 x workload power | 70% of the LEF limit | 64.8% worst, on a Metal1 VSS rail | 52.2% | `make check-current` on sign-off's IR run |
 
 The supply figures of release 1.0, the workload's activity and the worst strap, rail
 and via of each layer are recorded in runs/supply_run9.rst.
@@ -325,9 +375,10 @@ channels, 64 epochs, 8 taps, two lanes, 11 macros), frozen; the bench with its t
 runs, coverage and mutants; the constraints of the three modes, with the bridge's
 crossings and the unread AHB inputs listed for sign-off; the broadcast nets to the
 macros (planned trees, no buf_1 chains, run 6); the planned clock trees, with the
-core_clk register skew, the macro clock leads and the smp_clk skew within the
-specification's bounds (`make check-clock` passes in every mode at both corners);
-on release 1.1, built by one make from an empty folder, setup and hold met at
+macro clock leads and the smp_clk skew within the specification's bounds on release
+1.2, and the core_clk register skew too on release 1.1 (there `make check-clock`
+passes in every mode at both corners); on release 1.2, built by one make from an
+empty folder, with the pick check and `scan_en` timed in shift, setup and hold met at
 sign-off in every mode and corner, no slew, load or fanout violation, clock slew at
 the typical corner and port skew within their limits, DRC and LVS clean, static drop
 and current density within their limits at 1.25 times the workload's power, no open
@@ -338,14 +389,23 @@ views, the pin order and tap map, and the integration notes.
 
 Open:
 
+* Release 1.2 misses the project's core_clk register skew bound: 0.465 ns at the
+  slow corner against 0.40 ns (`make check-clock` fails in func, shift and bist;
+  0.241 ns at the fast corner). The setup ECO's legalization undid the balance
+  buffers of 37 leaf groups (128 registers) with the changes next to repair buffers
+  that found no site. Timing is met with that spread at sign-off.
 * `check-pin-map` compares the committed tap map with one written from the sign-off
   run's IR run, so the first `make signoff` of any changed layout fails it until the
-  map is rewritten and committed (release 1.1's first make did). The flow was not
-  changed for that.
-* Setup was not met on the global routes before detailed routing in release 1.1
-  (-0.319 ns after repair); the setup ECO on the extraction closed it.
-* The balance adds 1,675 `sg13g2_buf_2` to core_clk (435 at the tree stage, 902 on
-  the global routes, 339 in the setup ECO), because one group (lane 0's gate clone 5
+  map is rewritten and committed (release 1.1's first make did, and release 1.2's
+  make). The flow was not changed for that.
+* Setup was not met on the global routes before detailed routing in release 1.2
+  (-0.101 ns after repair) nor in release 1.1 (-0.319 ns); the setup ECO on the
+  extraction closed it.
+* Release 1.2's worst current density at 1.25 times the workload's power is 64.8%
+  of the limit on a Metal1 `VSS` rail near the north edge, against the bar of 70%
+  (release 1.1: 52.2%); the cause of the rise was not traced.
+* In release 1.1 the balance adds 1,675 `sg13g2_buf_2` to core_clk (435 at the tree
+  stage, 902 on the global routes, 339 in the setup ECO), because one group (lane 0's gate clone 5
   and bank 1's request gate, both below branch `west_1_4`) sets the late bound for
   every other; that group's delay was not reduced. The clock network draws 25.82 mW
   against release 1.0's 25.56 mW (on its rebuild through detailed routing).
