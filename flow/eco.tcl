@@ -104,7 +104,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 if {[info exists ::env(ECO_LEGALIZE)]} {
   set tag $::env(ECO_LEGALIZE)
   read_db $out/$tag.odb
-  set limit [dict get $eco max_displacement_um]
+  set limit [expr {[info exists ::env(ECO_LEGALIZE_UM)] ? $::env(ECO_LEGALIZE_UM) : [dict get $eco max_displacement_um]}]
   set failed [catch {detailed_placement -max_displacement [list $limit $limit]} message]
   if {!$failed} {
     set file [open $out/${tag}_places.txt w]
@@ -225,6 +225,39 @@ proc remove_new_buffer {inst} {
   return 1
 }
 
+# One legalization attempt in a session of its own (see ECO_LEGALIZE above). Returns 1
+# if it failed, with the session's log in placement_log and its last message in message;
+# on success the cells take the places that it found.
+proc legalize_apart {{bound_um ""}} {
+  global out output
+  upvar placement_log placement_log message message
+  set tag ${output}_legalize
+  write_db $out/$tag.odb
+  file delete -force $out/${tag}_places.txt
+  set bound [expr {$bound_um eq "" ? "" : "ECO_LEGALIZE_UM=$bound_um"}]
+  set placement_log [exec env ECO_LEGALIZE=$tag {*}$bound openroad -exit -no_init $::env(FLOW_DIR)/eco.tcl 2>@1]
+  puts $placement_log
+  file delete -force $out/$tag.odb
+  if {![regexp -line {^legalize status (\d) ?(.*)$} $placement_log -> failed message]} {
+    error "the legalization session gave no status"
+  }
+  if {$failed} { return 1 }
+  set block [ord::get_db_block]
+  set placed 0
+  foreach line [split [string trim [read [open $out/${tag}_places.txt]]] "\n"] {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "the legalization session placed $name, which the ECO session lacks" }
+    if {[$inst getOrient] ne $orient} { $inst setOrient $orient }
+    if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
+    incr placed
+  }
+  if {$placed != [llength [$block getInsts]]} {
+    error "the legalization session placed $placed cells of [llength [$block getInsts]]"
+  }
+  return 0
+}
+
 # Repair of the endpoints below the margin
 # Both kinds size for setup first: hold buffers and the rerouting round them move the
 # coupling on nearby setup paths, and run 7's hold ECO was refused for 7 ps of setup
@@ -234,15 +267,15 @@ global_route -start_incremental
 # Clock balance on the extraction
 # The tree and global-route stages balance the clocks on estimates, which read some
 # branches up to 0.07 ns off the extraction of the same routes in detail (run 10). The
-# setup ECO balances them once more on the extraction, with the same procedure and
-# settings (flow/clock_tree.tcl, flow/clock_tree.toml), so that the spread that the
-# clock check measures is the one balanced. The buffers are new cells: legalized,
-# undone where they find no site, and routed with the repair's changes. The extraction
+# ECOs named in flow/eco.toml (both) balance them once more on the extraction, with the
+# same procedure and settings (flow/clock_tree.tcl, flow/clock_tree.toml), so that the
+# spread that the clock check measures is the one balanced. The buffers are new cells:
+# given sites of their own first (below), and routed with the repair's changes. The extraction
 # is read again after each round; a new net is estimated from the global routes. It
 # runs before the repair, which then sees the balanced clocks. check_placement, which
 # changes nothing, sets up the placer's grid that insert_buffer legalizes against:
 # without it insert_buffer stopped on a division by zero in the placer.
-if {$kind eq "setup" && [dict get $eco clock_balance]} {
+if {$kind in [dict get $eco clock_balance]} {
   source $::env(FLOW_DIR)/clock_tree.tcl
   check_placement
   set balance [settings balance $::env(FLOW_DIR)/clock_tree.toml]
@@ -261,6 +294,54 @@ if {$kind eq "setup" && [dict get $eco clock_balance]} {
   puts "clock lead balance buffers on the extraction: [balance_leads core_clk \
     [dict get [settings clock $::env(FLOW_DIR)/clock_limits.toml] macro_lead_min_ns] \
     [dict get $balance lead_margin_ns] [dict get $balance buffer] [dict get $balance step_ns] read_extraction]"
+
+  # Sites for the balance buffers, before the repair adds its cells. A buffer goes in
+  # at a clock gate's or leaf driver's input, often among registers and clock cells,
+  # which the ECO's legalization keeps in place: in the pick check build, the hold
+  # ECO's balance buffers beside the lanes' clock gates found no site within the
+  # bound, and all eight were undone. They are legalized alone first, every other cell
+  # locked, within a wider bound (balance_site_um in flow/eco.toml); a buffer that
+  # finds no site there is taken out.
+  set moved_from [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set moved_from [$inst getName] [$inst getLocation] }
+  }
+  if {[dict size $moved_from]} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    set sited 0
+    set dropped 0
+    for {set attempt 1} {$attempt <= [dict get $eco legalize_attempts]} {incr attempt} {
+      if {![legalize_apart [dict get $eco balance_site_um]]} {
+        set sited 1
+        break
+      }
+      set taken 0
+      foreach {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $placement_log] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [dict exists $moved_from $name] && [remove_new_buffer $inst]} { incr taken }
+      }
+      if {!$taken} { error "balance buffers: legalization failed, and no balance buffer to take out: $message" }
+      incr dropped $taken
+    }
+    if {!$sited} { error "balance buffers: no legal sites after [dict get $eco legalize_attempts] attempts: $message" }
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    set largest 0.0
+    dict for {name point} $moved_from {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      lassign $point x0 y0
+      lassign [$inst getLocation] x1 y1
+      set largest [expr {max($largest, (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu))}]
+    }
+    puts [format "balance buffers: %d sited, %d taken out, largest move %.2f um" \
+      [expr {[dict size $moved_from] - $dropped}] $dropped $largest]
+  }
 }
 
 set hold_margin [dict get $eco hold_margin_ns]
@@ -486,37 +567,6 @@ proc moved_beyond {after_repair limit} {
   return $beyond
 }
 
-# One legalization attempt in a session of its own (see ECO_LEGALIZE above). Returns 1
-# if it failed, with the session's log in placement_log and its last message in message;
-# on success the cells take the places that it found.
-proc legalize_apart {} {
-  global out output
-  upvar placement_log placement_log message message
-  set tag ${output}_legalize
-  write_db $out/$tag.odb
-  file delete -force $out/${tag}_places.txt
-  set placement_log [exec env ECO_LEGALIZE=$tag openroad -exit -no_init $::env(FLOW_DIR)/eco.tcl 2>@1]
-  puts $placement_log
-  file delete -force $out/$tag.odb
-  if {![regexp -line {^legalize status (\d) ?(.*)$} $placement_log -> failed message]} {
-    error "the legalization session gave no status"
-  }
-  if {$failed} { return 1 }
-  set block [ord::get_db_block]
-  set placed 0
-  foreach line [split [string trim [read [open $out/${tag}_places.txt]]] "\n"] {
-    lassign $line name x y orient
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "the legalization session placed $name, which the ECO session lacks" }
-    if {[$inst getOrient] ne $orient} { $inst setOrient $orient }
-    if {[$inst getLocation] ne [list $x $y]} { $inst setLocation $x $y }
-    incr placed
-  }
-  if {$placed != [llength [$block getInsts]]} {
-    error "the legalization session placed $placed cells of [llength [$block getInsts]]"
-  }
-  return 0
-}
 
 set window [expr {round([dict get $eco legalize_window_um] * $dbu)}]
 set limit [dict get $eco max_displacement_um]
@@ -565,27 +615,39 @@ while 1 {
     lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
                         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
+  # Balance buffers that are not themselves without a site are kept in a first pass,
+  # since they hold sites of their own (see the clock balance above); they are undone
+  # only where nothing else near the failures can be. The pick check build's setup ECO,
+  # without this, undid 26 changes next to repair buffers that found no site, and 37
+  # leaf groups (128 registers) that its balance had found early kept no buffer.
+  set failing [lmap {- name} $failures {set name}]
   set reverted 0
-  dict for {name state} $after_repair {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set near 0
-    foreach failure $boxes {
-      lassign $failure x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1 }
+  foreach pass {spare all} {
+    dict for {name state} $after_repair {
+      if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      if {$pass eq "spare" && ![dict exists $before $name] && [string match clock_balance* $name]
+          && $name ni $failing} continue
+      set box [$inst getBBox]
+      set near 0
+      foreach failure $boxes {
+        lassign $failure x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1 }
+      }
+      if {!$near} continue
+      if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master x y - orient
+        if {[[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr reverted
+      } elseif {[remove_new_buffer $inst]} {
+        incr reverted
+      }
     }
-    if {!$near} continue
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master x y - orient
-      if {[[$inst getMaster] getName] eq $master} continue
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      incr reverted
-    } elseif {[remove_new_buffer $inst]} {
-      incr reverted
-    }
+    if {$reverted} break
   }
   if {!$reverted} { error "legalization within $limit um failed, and no change near it to undo: $message" }
   puts "legalization: $reverted changes undone next to [llength $boxes] cells without a site or beyond the bound"

@@ -89,3 +89,5 @@ grt_pick_check,global_route (same build; after repair),-0.101,-0.410,0.051,0,,
 drt_pick_check,route_detail (same build; ECO stage's extraction),-0.232,-0.613,0.003,,0,
 eco_setup_pick_check,eco_setup (same build resumed with the open-net reroute; flow extraction),0.174,0.000,0.035,,0,
 signoff_release12,signoff record make of ff95c62 (release 1.2; SIGNOFF PASS; check-clock and check-pin-map failed),0.331,,0.051,,0,1823610
+eco_setup_balance_sites,eco_setup (balance buffers sited alone; by hand from the pick check build's 11_route_detail; flow extraction),0.197,0.000,0.014,,0,
+eco_hold_balance_sites,eco_hold (balance in the hold ECO too; same trial; flow extraction; core_clk skew 0.359 ns),0.207,0.000,0.022,,0,
