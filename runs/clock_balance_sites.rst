@@ -106,9 +106,34 @@ The macro leads after the hold ECO are 0.742 to 0.942 ns (0.6 to 1.0 ns), fab_cl
 spreads 0.091 ns and smp_clk 0.134 ns. Fast-corner hold on the flow's extraction is
 +0.022 ns against the build's +0.051 ns: lower, and not yet read by sign-off.
 
+The trial's layout, finished
+----------------------------
+
+A clean clone of this commit's parent with the same flow files, its build folder a
+copy of the pick check build's with the trial's ``12_eco_setup`` and ``13_eco_hold``
+in place, ran ``make -o build/trk_engine/12_eco_setup.odb -o
+build/trk_engine/13_eco_hold.odb views build/trk_engine/final.gds`` (rail vias,
+fill, GDS and hand-off views; ``-o`` keeps make from redoing the two ECO stages,
+whose key changed with flow/eco.tcl), then
+``signoff run signoff/trk_engine.toml --only slack,clocks,electrical -j 7`` with its
+own ``--out``, and ``make check-clock``:
+
+* sign-off, partial (3 checks of 33; not a sign-off): ``slack`` 63 of 63, setup
+  +0.346 ns (func, slow: ``corr_chan[3]`` to ``u_corr_writer.chan_fill[90]_reg/D``),
+  hold +0.0138 ns (every mode, fast: the scan link from
+  ``u_corr_store.g_bank[5].request_addr[1]_reg/Q`` to lane 1's shape RAM register
+  ``rdata[13]_reg/SCD``), +0.119 ns typical, +0.235 ns slow; ``clocks`` 33 of 33;
+  ``electrical`` 28 of 28;
+* ``make check-clock`` passes in every mode: core_clk 0.359 ns at the slow corner
+  (2.167 to 2.527 ns) and 0.213 ns at the fast one.
+
+Fast-corner hold at sign-off is lower than the pick check build's (+0.051 ns on the
+flow's extraction there) and release 1.1's (+0.042 ns).
+
 What is not known
 -----------------
 
-The change has not been through a build from an empty folder nor through sign-off.
-Its figures here come from stage databases made by hand from a resumed build's routed
-database; a release of it needs one ``make signoff SIGNOFF_ARGS=--record``.
+The change has not been through a build from an empty folder nor through a whole
+sign-off run. Its figures here come from stage databases made by hand from a resumed
+build's routed database; a release of it needs one
+``make signoff SIGNOFF_ARGS=--record``.
