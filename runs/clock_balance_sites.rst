@@ -1,8 +1,9 @@
 Clock balance buffers with sites of their own, and a balance in the hold ECO
 ==========================================================================
 
-The build of the pick check and ``scan_en`` changes (runs/pick_check_scan_en.rst)
-reached sign-off with core_clk's register skew over its bound: ``make check-clock``
+The build of the pick check and ``scan_en`` changes (runs/pick_check_scan_en.rst),
+and release 1.2, whose stage databases equal that build's byte for byte
+(runs/release_1_2.rst), reached sign-off with core_clk's register skew over its bound: ``make check-clock``
 read 0.465 ns at the slow corner against the 0.40 ns of flow/clock_limits.toml
 (registers from 2.015 to 2.480 ns), in every mode. Sign-off passed its own checks on
 that build; the skew is the project's bound, derived in doc/specification.rst.

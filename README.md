@@ -9,6 +9,23 @@ accumulator of the normal equations and an LDL solver. Fitted states leave on a 
 valid/ready stream; an AHB-Lite slave loads tables and states and runs the memory BIST.
 The block holds 11 SRAM macros.
 
+## After release 1.2
+
+Release 1.2 is commit 0d0e205. flow/eco.tcl and flow/eco.toml changed after it, so
+the tree no longer builds that layout: build it from its commit.
+
+The skew miss has a flow mend (runs/clock_balance_sites.rst): the ECOs give their
+clock balance buffers sites of their own before the repair adds its cells, the
+undo of the ECO's legalization keeps them where anything else near a cell without a
+site can go instead, and the hold ECO balances once more on the setup ECO's
+extraction. Run by hand from a routed database equal byte for byte to this
+release's (`11_route_detail` of the earlier build of the same flow files),
+the two ECOs came out at setup +0.207 ns and hold +0.022 ns on the flow's extraction
+with core_clk spreading 0.359 ns; finished by make and read by sign-off's `slack`,
+`clocks` and `electrical` checks alone, setup +0.346 ns and hold +0.014 ns (release
+1.2: +0.051 ns), with `make check-clock` passing in every mode. That is a trial on a resumed build, not a release: a release of it needs one
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder and a release run.
+
 ## Release 1.2
 
 Release 1.2 is the layout of two changes made after release 1.1
@@ -26,9 +43,8 @@ Its figures come from one `make signoff SIGNOFF_ARGS=--record` on a clean checko
 of commit ff95c62 with an empty build folder (`runs/signoff.csv`, committed as
 b335e0a), from `signoff run signoff/trk_engine.toml --release` on that build
 from a clean checkout of b335e0a, and from the project's own checks in the same
-make (runs/release_1_2.rst). The release is the commit that adds this section: its
-build inputs are ff95c62's, and the tap map in `doc/generated/` is the release
-layout's.
+make (runs/release_1_2.rst). The release is commit 0d0e205: its build inputs are
+ff95c62's, and the tap map in `doc/generated/` is the release layout's.
 
 **Status: SIGNOFF PASS, with one own check missed.** Both sign-off runs give
 **SIGNOFF PASS** on the same clean build, and `signoff/pending` is empty. The
@@ -51,8 +67,8 @@ at the slow corner against the 0.40 ns derived in doc/specification.rst (release
   (0.091 ns) are within their bounds. The cause: the setup ECO's legalization undid 26 changes next to repair
   buffers that found no site, and with them the balance buffers of 37 leaf groups
   (128 registers) that its balance had found early: the lanes' gates, the result
-  slots and the region of the state store and BIST. A mend of the flow is not in
-  this release.
+  slots and the region of the state store and BIST. The flow's mend came after the
+  release (above).
 * `check-pin-map` failed in the make, as the first make of any changed layout does:
   the committed tap map was release 1.1's. It was rewritten from the record run's IR
   run (flow/pin_map.py, as `make pin-map` runs it) and committed with the release,
@@ -393,7 +409,10 @@ Open:
   slow corner against 0.40 ns (`make check-clock` fails in func, shift and bist;
   0.241 ns at the fast corner). The setup ECO's legalization undid the balance
   buffers of 37 leaf groups (128 registers) with the changes next to repair buffers
-  that found no site. Timing is met with that spread at sign-off.
+  that found no site. Timing is met with that spread at sign-off. The flow now gives
+  balance buffers sites of their own and balances in the hold ECO too; on a resumed
+  build that gave 0.359 ns (runs/clock_balance_sites.rst), but no release has been
+  built with it.
 * `check-pin-map` compares the committed tap map with one written from the sign-off
   run's IR run, so the first `make signoff` of any changed layout fails it until the
   map is rewritten and committed (release 1.1's first make did, and release 1.2's
