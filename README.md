@@ -46,11 +46,12 @@ from a clean checkout of b335e0a, and from the project's own checks in the same
 make (runs/release_1_2.rst). The release is commit 0d0e205: its build inputs are
 ff95c62's, and the tap map in `doc/generated/` is the release layout's.
 
-**Status: SIGNOFF PASS, with one own check missed.** Both sign-off runs give
-**SIGNOFF PASS** on the same clean build, and `signoff/pending` is empty. The
-project's clock report fails its own bound: core_clk's register skew is **0.465 ns**
-at the slow corner against the 0.40 ns derived in doc/specification.rst (release 1.1:
-0.366 ns). Timing is met with that spread in every mode and corner at sign-off.
+**Status: not signed off.** Both sign-off runs give **SIGNOFF PASS** on the same
+clean build, but the project's clock report fails its own bound: core_clk's register
+skew is **0.465 ns** at the slow corner against the 0.40 ns derived in
+doc/specification.rst (release 1.1: 0.366 ns), and `signoff/pending` holds that miss
+as its `check_clock` row. Timing is met with that spread in every mode and corner at
+sign-off.
 
 * The record run passed all 29 of the sign-off command's checks that apply (frozen,
   rebuilt, levels, faults and record not applicable): **SIGNOFF PASS**. Setup
@@ -400,12 +401,13 @@ the typical corner and port skew within their limits, DRC and LVS clean, static 
 and current density within their limits at 1.25 times the workload's power, no open
 net in the hand-off parasitics, BIST on the final netlist, and the scan, reset,
 TopMetal2 and floorplan checks on the final layout; the run record `runs/signoff.csv`
-and the release run's SIGNOFF PASS on it, with `signoff/pending` empty; the hand-off
+and the release run's SIGNOFF PASS on it; the hand-off
 views, the pin order and tap map, and the integration notes.
 
 Open:
 
-* Release 1.2 misses the project's core_clk register skew bound: 0.465 ns at the
+* Release 1.2 is not signed off: it misses the project's core_clk register skew
+  bound, the `check_clock` row of `signoff/pending`: 0.465 ns at the
   slow corner against 0.40 ns (`make check-clock` fails in func, shift and bist;
   0.241 ns at the fast corner). The setup ECO's legalization undid the balance
   buffers of 37 leaf groups (128 registers) with the changes next to repair buffers
