@@ -183,19 +183,19 @@ block's share is 2% of 1.08 V per rail at 1.25 times its peak-workload power, fr
 taps to the worst cell, which is 1.6% (17.3 mV) at the workload's own power. The chip
 must deliver each rail at the taps within its own share on top of that.
 
-On release 1.2 (runs/release_1_2.rst), the workload drew 76.14 mW at the slow corner
+On release 1.3 (runs/release_1_3.rst), the workload drew 76.37 mW at the slow corner
 in sign-off's power run. Sign-off's static IR run at that power measured a worst drop
-of 6.94 mV (0.643%) on ``VDD`` and 7.12 mV (0.659%) on ``VSS``, both beside the
+of 6.96 mV (0.645%) on ``VDD`` and 7.14 mV (0.661%) on ``VSS``, both beside the
 trunk repeater ``clock_trunk_core_clk_spine_2``. The project's own solve of the same
 layout (``make ir-final``, flow/ir_final.tcl, with the workload's activity scaled
-until the total power is 1.25 times as high) gives 0.651% and 0.667% at the
-workload's power, and 0.798% on ``VDD`` and 0.821% on ``VSS`` at 1.25 times it
-(96.11 mW), against the 2% bound. The tap map above, from sign-off's IR run of
-release 1.2, gives each tap's share of the current. At 1.25 times the power the worst
-current density is 64.8% of the LEF limit, on a Metal1 ``VSS`` rail
-(``make check-current``). Release 1.1's figures are in runs/release_1_1.rst; release
-1.0's, with the tools' lines and the worst place on each layer, in
-runs/supply_run9.rst.
+until the total power is 1.25 times as high) gives 0.652% and 0.669% at the
+workload's power, and 0.800% on ``VDD`` and 0.831% on ``VSS`` at 1.25 times it
+(96.39 mW), against the 2% bound. The tap map above, from sign-off's IR run of
+release 1.3, gives each tap's share of the current. At 1.25 times the power the worst
+current density is 65.1% of the LEF limit, on a Metal1 ``VSS`` rail
+(``make check-current``). The figures of releases 1.2 and 1.1 are in
+runs/release_1_2.rst and runs/release_1_1.rst; release 1.0's, with the tools' lines
+and the worst place on each layer, in runs/supply_run9.rst.
 
 Scan
 ----

@@ -131,10 +131,9 @@ own ``--out``, and ``make check-clock``:
 Fast-corner hold at sign-off is lower than the pick check build's (+0.051 ns on the
 flow's extraction there) and release 1.1's (+0.042 ns).
 
-What is not known
------------------
+The release
+-----------
 
-The change has not been through a build from an empty folder nor through a whole
-sign-off run. Its figures here come from stage databases made by hand from a resumed
-build's routed database; a release of it needs one
-``make signoff SIGNOFF_ARGS=--record``.
+Release 1.3 (runs/release_1_3.rst) is this change built by one make from an empty
+folder and signed off. Its ECO databases and ``final.odb`` are equal byte for byte to
+this trial's, so the trial's stage figures are the release's.

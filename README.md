@@ -9,90 +9,94 @@ accumulator of the normal equations and an LDL solver. Fitted states leave on a 
 valid/ready stream; an AHB-Lite slave loads tables and states and runs the memory BIST.
 The block holds 11 SRAM macros.
 
-## After release 1.2
+## Release 1.3
 
-Release 1.2 is commit 0d0e205. flow/eco.tcl and flow/eco.toml changed after it, so
-the tree no longer builds that layout: build it from its commit.
+Release 1.3 is the layout of release 1.2's RTL and constraints built with the clock
+balance of the ECO stages mended (runs/clock_balance_sites.rst): the balance buffers
+of the setup and hold ECOs are legalized alone, every other cell locked, before the
+repair adds its cells; the undo of the ECO's legalization keeps them where anything
+else near a cell without a site can go instead; and the hold ECO balances once more on
+the setup ECO's extraction. Its figures come from one
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit b7911dd with an
+empty build folder (`runs/signoff.csv`, committed as cf6a650 with `signoff/pending`
+emptied), from `signoff run signoff/trk_engine.toml --release` on that build from a
+clean checkout of cf6a650, and from the project's own checks, first in the same make
+and then in one make of every own check and failure case on the same build with the
+tap map rewritten (runs/release_1_3.rst). The release is the commit that added this section (named below): its
+build inputs are b7911dd's, and the tap map in `doc/generated/` is the release
+layout's.
 
-The skew miss has a flow mend (runs/clock_balance_sites.rst): the ECOs give their
-clock balance buffers sites of their own before the repair adds its cells, the
-undo of the ECO's legalization keeps them where anything else near a cell without a
-site can go instead, and the hold ECO balances once more on the setup ECO's
-extraction. Run by hand from a routed database equal byte for byte to this
-release's (`11_route_detail` of the earlier build of the same flow files),
-the two ECOs came out at setup +0.207 ns and hold +0.022 ns on the flow's extraction
-with core_clk spreading 0.359 ns; finished by make and read by sign-off's `slack`,
-`clocks` and `electrical` checks alone, setup +0.346 ns and hold +0.014 ns (release
-1.2: +0.051 ns), with `make check-clock` passing in every mode. That is a trial on a resumed build, not a release: a release of it needs one
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder and a release run.
-
-## Release 1.2
-
-Release 1.2 is the layout of two changes made after release 1.1
-(runs/pick_check_scan_en.rst, and the list of post-freeze changes in
-doc/specification.rst): the check cycle of an iteration drops a pick whose window is
-no longer full, which a pair 0 followed by a wrong pair around the pick could leave
-overwritten, and `scan_en` is timed in the shift mode instead of being held there by
-case analysis. The bench's hazards run covers the first. The build needed two flow
-mends, both in the release's flow: an estimate after a clock buffer resize on the
-global routes, without which the next balance buffer stopped with EST-0104, and a
-reroute of nets that the router writes back open in an ECO, which four clock branch
-nets of the setup ECO need.
-
-Its figures come from one `make signoff SIGNOFF_ARGS=--record` on a clean checkout
-of commit ff95c62 with an empty build folder (`runs/signoff.csv`, committed as
-b335e0a), from `signoff run signoff/trk_engine.toml --release` on that build
-from a clean checkout of b335e0a, and from the project's own checks in the same
-make (runs/release_1_2.rst). The release is commit 0d0e205: its build inputs are
-ff95c62's, and the tap map in `doc/generated/` is the release layout's.
-
-**Status: not signed off.** Both sign-off runs give **SIGNOFF PASS** on the same
-clean build, but the project's clock report fails its own bound: core_clk's register
-skew is **0.465 ns** at the slow corner against the 0.40 ns derived in
-doc/specification.rst (release 1.1: 0.366 ns), and `signoff/pending` holds that miss
-as its `check_clock` row. Timing is met with that spread in every mode and corner at
-sign-off.
+**Status: signed off.** Both sign-off runs give **SIGNOFF PASS** on the same clean
+build, `signoff/pending` is empty, and every own check and failure case passed:
+all in the record make but `check-pin-map`, and all, `check-pin-map` among them, in
+the own-check make with the rewritten tap map.
 
 * The record run passed all 29 of the sign-off command's checks that apply (frozen,
   rebuilt, levels, faults and record not applicable): **SIGNOFF PASS**. Setup
-  +0.331 ns and hold +0.051 ns, the worst of every mode and corner; 76.14 mW at the
+  +0.346 ns and hold +0.014 ns, the worst of every mode and corner; 76.37 mW at the
   workload; DRC with the kit's extra decks and LVS clean.
-* The release run on the same build gave **SIGNOFF PASS** with `lock` and `record`
-  (18 of 18 items, against the committed `runs/signoff.csv`) among 30 passed;
-  frozen, rebuilt, levels and faults not applicable. Its figures equal the record
-  run's.
-* `make check-clock` **fails** in every mode at the slow corner: core_clk spreads
-  0.465 ns, from 2.015 ns (`u_iter_sched.u_normal_acc.arrived_reg`) to 2.480 ns
-  (bank 5's request data registers); at the fast corner it spreads 0.241 ns, within
-  the bound. The macro leads (0.744 to 0.942 ns), smp_clk (0.134 ns) and fab_clk
-  (0.091 ns) are within their bounds. The cause: the setup ECO's legalization undid 26 changes next to repair
-  buffers that found no site, and with them the balance buffers of 37 leaf groups
-  (128 registers) that its balance had found early: the lanes' gates, the result
-  slots and the region of the state store and BIST. The flow's mend came after the
-  release (above).
-* `check-pin-map` failed in the make, as the first make of any changed layout does:
-  the committed tap map was release 1.1's. It was rewritten from the record run's IR
-  run (flow/pin_map.py, as `make pin-map` runs it) and committed with the release,
-  and `make check-pin-map` on the same build then passed. Every other own check
-  passed, and every failure case failed its bad input.
-* Against release 1.1: 74,302 timed endpoints (64,165), since `scan_en` is now timed
-  in shift; 15 exceptions (16); 134,938 placed cells (132,135); 76.14 mW (73.78), of
-  which the clock network draws 27.89 mW (25.82), with 932 balance buffers placed in
-  the setup ECO against 339. Clock slew at the typical corner is 70.5 ps (41.9) and
-  the worst current density at 1.25 times the workload's power 64.8% of the limit
-  (52.2%), both within their bounds.
+* The release run on the same build (`-j 7`, beside the own checks, 39 min) gave
+  **SIGNOFF PASS** with 30 checks passed, `lock` and `record` (18 of 18 items,
+  against the committed `runs/signoff.csv`) included; frozen, rebuilt, levels and
+  faults not applicable. Its figures equal the record run's.
+* `make check-clock` passes in func, shift and bist at both corners: core_clk spreads
+  **0.359 ns** at the slow corner (2.167 to 2.527 ns) and 0.213 ns at the fast one,
+  against the 0.40 ns derived in doc/specification.rst; the macro leads are 0.742 to
+  0.942 ns (0.6 to 1.0 ns), smp_clk 0.134 ns (0.20 ns) and fab_clk 0.091 ns.
+* `check-pin-map` failed in the record make, as the first make of any changed layout
+  does: the committed tap map was release 1.2's (up to 0.09 mA a tap off; pins and
+  tap positions equal). It was rewritten from the record run's IR run
+  (flow/pin_map.py, as `make pin-map` runs it) and committed as b13661f. One make of
+  every own check and failure case on a clean checkout of cf6a650, with the record
+  build's folder copied and the record run's sign-off folder reused, then passed
+  every step (36 min). No `make signoff` from an empty folder was run a second time.
+* Against release 1.2: hold at sign-off +0.014 ns (+0.051), at the fast corner on
+  the scan link from bank 5's `request_addr[1]` to lane 1's shape RAM register
+  `rdata[13]`; setup +0.346 ns (+0.331); 134,991 placed cells (134,938); 76.37 mW
+  (76.14), of which the clock network draws 28.12 mW (27.89), with 933 balance buffers
+  placed in the setup ECO, all kept, and 32 in the hold ECO. Port skew 0.242 ns
+  (0.208) and clock slew 70.5 ps at the typical corner, within their bounds; the worst
+  current density at 1.25 times the workload's power 65.1% of the limit (64.8%).
+* The global-route and detailed-route databases are equal byte for byte to release
+  1.2's, but the tree stage's database differs from release 1.2's in
+  one cell's orientation at the same thread count (runs/release_1_3.rst); the ECO
+  stages' databases and `final.odb` equal those of the trial in
+  runs/clock_balance_sites.rst.
 * Sign-off's own notes: the netlist-to-RTL comparison is not a full proof (784 of
   31,068 compare points, the lanes' `amp_h_7` registers, rest on 20,000 random
   cycles); equivalence and that comparison are made with `scan_en` at 0 only; the
-  crossings check is structural; power leaves out glitches; DRC does not check
-  density, and the macros are black boxes in DRC and LVS.
+  crossings check is structural (Gray coding, pulse widths and data stability are
+  the bench's); power leaves out glitches; DRC does not check density, and the
+  macros are black boxes in DRC and LVS.
 
-![Release 1.2, routed, filled](runs/layout_release_1_2.png)
+![Release 1.3, routed, filled](runs/layout_release_1_3.png)
 
-![Release 1.2, core_clk tree](runs/clock_tree_release_1_2.png)
+![Release 1.3, core_clk tree](runs/clock_tree_release_1_3.png)
 
 The pictures are made by `make picture-final` and `make picture-clock` from the
 release build's `final.odb`, as for release 1.1 (below).
+
+## Release 1.2
+
+Release 1.2 stays buildable from commit 0d0e205 (build inputs of ff95c62); the ECO
+files changed after it. It is the layout of two changes made after release 1.1
+(runs/pick_check_scan_en.rst, and the list of post-freeze changes in
+doc/specification.rst): the check cycle of an iteration drops a pick whose window is
+no longer full, and `scan_en` is timed in the shift mode instead of being held there
+by case analysis. The build needed two flow mends, both still in the flow: an estimate
+after a clock buffer resize on the global routes, and a reroute of nets that the
+router writes back open in an ECO.
+
+**Status: not signed off.** Both sign-off runs gave **SIGNOFF PASS** (29 checks in
+the record run, 30 with `lock` and `record` in the release run; setup +0.331 ns, hold
++0.051 ns, 76.14 mW), but `make check-clock` failed in every mode at the slow corner:
+core_clk spread **0.465 ns** against 0.40 ns. The setup ECO's legalization undid 26
+changes next to repair buffers that found no site, and with them the balance buffers
+of 37 leaf groups (128 registers). That miss stood in `signoff/pending` as its
+`check_clock` row until release 1.3. The record make also failed `check-pin-map` on
+release 1.1's tap map, which was then rewritten. runs/release_1_2.rst has its figures
+and pictures (runs/layout_release_1_2.png, runs/clock_tree_release_1_2.png), and the
+targets table below its column.
 
 ## Release 1.1
 
@@ -239,48 +243,50 @@ channels between the bank pairs carry less logic than the columns round them.
 
 ## Targets and results
 
-"Sign-off" below is release 1.2's record run: the sign-off step of one
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit ff95c62 with an
+"Sign-off" below is release 1.3's record run: the sign-off step of one
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit b7911dd with an
 empty build folder (SIGNOFF PASS), and the own checks are those of the same make on
-the same final database. Release 1.1's figures are its record run's
-(runs/release_1_1.rst), and release 1.0's are in runs/release_1_1.rst and
-runs/backend_run9.rst. Earlier runs are named where a figure comes from them: run 4
-is the frozen RTL of commit d7fa5c9 (runs/signoff_run4.rst).
+the same final database, `check-pin-map` aside (the own-check make,
+runs/release_1_3.rst). Release 1.2's figures are its record run's
+(runs/release_1_2.rst), release 1.1's are in runs/release_1_1.rst, and release 1.0's
+in runs/release_1_1.rst and runs/backend_run9.rst. Earlier runs are named where a
+figure comes from them: run 4 is the frozen RTL of commit d7fa5c9
+(runs/signoff_run4.rst).
 
-| Target | Specification | Release 1.2 | Release 1.1 | Run |
+| Target | Specification | Release 1.3 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Cycles per channel-iteration | at most 400 | 369 | 369 | bench `test=workload`, sign-off |
 | Iterations per ms | at least 290 | 318 | 318 | bench `test=workload`, sign-off |
-| Bench runs | at most 12, under 40 s | 12 runs, all pass (17 of 17 items); 5.8 s of RTL simulation (`rtl_simulation_s`) | 6.7 s | sign-off |
+| Bench runs | at most 12, under 40 s | 12 runs, all pass (17 of 17 items); 6.6 s of RTL simulation (`rtl_simulation_s`) | 5.8 s | sign-off |
 | Line and branch coverage | 90% each | 99.85% / 99.69% | same | sign-off |
 | Mutants caught | 85% / 70% (control) | 100% / 100% | same | sign-off |
 | Gate simulation, final netlist | every run from 4 starts | pass (24 of 24 items, BIST run included) | pass | sign-off |
 | BIST on the final netlist | every macro's March passes; a stuck bit fails its macro | all 11 macros pass; a stuck data bit on bank 5 reads FAIL in `BIST_MAP`, the other ten PASS | same | `make bist-final`, `make bist-final-stuck` |
-| Cells at synthesis | planned 95,000, at most 190,000 | 95,653 (95,223 counted by sign-off) | 94,149 (93,719) | sign-off |
-| Cells without fill, final | | 134,938 | 132,135 | sign-off `placed_cells` |
+| Cells at synthesis | planned 95,000, at most 190,000 | 95,653 (95,223 counted by sign-off) | same | sign-off |
+| Cells without fill, final | | 134,991 | 134,938 | sign-off `placed_cells` |
 | Die outline | 2,952.48 x 1,844.64 um, 5.446 mm2, aspect 1.59 to 1.61 | as specified, aspect 1.6006 | same | sign-off |
-| Starting utilization | at most 55% | 53.56% | 53.37% | `make check-floorplan` |
-| Setup on global routes, slow | WNS >= 0 before detailed routing | **-0.101 ns**, TNS -0.41 ns after repair (not met; closed by the setup ECO) | **-0.319 ns** | `10_route_global` |
+| Starting utilization | at most 55% | 53.56% | same | `make check-floorplan` |
+| Setup on global routes, slow | WNS >= 0 before detailed routing | **-0.101 ns**, TNS -0.41 ns after repair (not met; closed by the setup ECO) | same | `10_route_global` |
 | Global routing overflow | 0 | 0 | 0 | `10_route_global` |
 | Detailed routing markers, antennas | 0 | 0 and 0, and in both ECOs | same | stages 11 to 13 |
-| Setup, sign-off, every mode and corner | WNS >= 0 | +0.331 ns slow (func and bist); +1.823 ns typical, +2.632 ns fast; shift +3.628 / +5.447 / +6.451 ns | +0.223 / +1.875 / +2.660 ns; shift +3.879 / +5.607 / +6.483 ns | sign-off |
-| Hold, sign-off, every mode and corner | WNS >= 0 | +0.051 ns fast (every mode); +0.235 ns slow, +0.131 ns typical | +0.042 / +0.240 / +0.134 ns | sign-off |
-| Timed endpoints, exceptions | | 74,302; 15 (`scan_en` timed in shift) | 64,165; 16 | sign-off |
+| Setup, sign-off, every mode and corner | WNS >= 0 | +0.346 ns slow (func and bist); +1.797 ns typical, +2.617 ns fast; shift +3.626 / +5.446 / +6.449 ns | +0.331 / +1.823 / +2.632 ns; shift +3.628 / +5.447 / +6.451 ns | sign-off |
+| Hold, sign-off, every mode and corner | WNS >= 0 | +0.014 ns fast (every mode); +0.235 ns slow, +0.119 ns typical | +0.051 / +0.235 / +0.131 ns | sign-off |
+| Timed endpoints, exceptions | | 74,302; 15 | same | sign-off |
 | Slew, load and fanout | Liberty limits | none over (28 of 28 items) | same | sign-off |
-| Clock slew at the typical corner, port skew | at most 150 ps; 0.5 ns | 70.5 ps worst; port skew 0.208 ns (33 of 33 items) | 41.9 ps; 0.192 ns | sign-off |
-| core_clk register skew | at most 0.40 ns | **0.465 ns** slow (missed), 0.241 ns fast | 0.366 ns, 0.220 ns | `make check-clock` |
-| smp_clk skew between the pockets | at most 0.20 ns | 0.134 ns | 0.139 ns | `make check-clock` |
-| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.744 to 0.942 ns | 0.747 to 0.952 ns | `make check-clock` |
+| Clock slew at the typical corner, port skew | at most 150 ps; 0.5 ns | 70.5 ps worst; port skew 0.242 ns (33 of 33 items) | 70.5 ps; 0.208 ns | sign-off |
+| core_clk register skew | at most 0.40 ns | 0.359 ns slow, 0.213 ns fast | **0.465 ns** slow (missed), 0.241 ns fast | `make check-clock` |
+| smp_clk skew between the pockets | at most 0.20 ns | 0.134 ns | 0.134 ns | `make check-clock` |
+| Macro clock lead over channel registers | 0.6 to 1.0 ns, slow | 0.742 to 0.942 ns | 0.744 to 0.942 ns | `make check-clock` |
 | Scan shift, four-state reset, TopMetal2 | pass | all pass (ten chains shifted through) | same | own checks |
 | Floorplan rules | pass | 33 of 33 | 33 of 33 | `make check-floorplan` |
-| Pin order and tap map against the layout | equal | equal after the tap map was rewritten from the record run (the make failed on release 1.1's tap currents) | equal | `make check-pin-map` |
-| Open nets in the hand-off parasitics | none | none, slow and fast (131,411 nets) | none | `make check-spef-opens` |
+| Pin order and tap map against the layout | equal | equal in the own-check make, with the tap map rewritten from the record run (the record make failed on release 1.2's tap currents) | equal after the same rewrite | `make check-pin-map` |
+| Open nets in the hand-off parasitics | none | none, slow and fast (131,470 nets) | none (131,411) | `make check-spef-opens` |
 | Netlist-to-RTL comparison | pass | pass (7 of 7 items; not a full proof, see above) | same | sign-off |
 | DRC (kit deck and extra decks), LVS | clean | 0 DRC markers, LVS clean (macros black-boxed) | same | sign-off |
-| Workload power | | 76.14 mW at the slow corner, 27.89 mW of it in the clock network | 73.78 mW, 25.82 mW | sign-off |
-| Static IR drop at the workload's power | 1.6% per rail | 0.643% VDD / 0.659% VSS (sign-off); 0.651% / 0.667% (`make ir-final`) | 0.621% / 0.655% | sign-off |
-| Static IR drop at 1.25 x the workload's power | 2% per rail | 0.798% VDD / 0.821% VSS | 0.767% / 0.808% | `make ir-final` |
-| Current density at 1.25 x workload power | 70% of the LEF limit | 64.8% worst, on a Metal1 VSS rail | 52.2% | `make check-current` on sign-off's IR run |
+| Workload power | | 76.37 mW at the slow corner, 28.12 mW of it in the clock network | 76.14 mW, 27.89 mW | sign-off |
+| Static IR drop at the workload's power | 1.6% per rail | 0.645% VDD / 0.661% VSS (sign-off); 0.652% / 0.669% (`make ir-final`) | 0.643% / 0.659% | sign-off |
+| Static IR drop at 1.25 x the workload's power | 2% per rail | 0.800% VDD / 0.831% VSS | 0.798% / 0.821% | `make ir-final` |
+| Current density at 1.25 x workload power | 70% of the LEF limit | 65.1% worst, on a Metal1 VSS rail | 64.8% | `make check-current` on sign-off's IR run |
 
 The supply figures of release 1.0, the workload's activity and the worst strap, rail
 and via of each layer are recorded in runs/supply_run9.rst.
@@ -322,11 +328,12 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   checks and their failure cases, and fails if any step failed. The sign-off command
   runs with `SIGNOFF_JOBS` jobs (every core unless set), which no stage's key holds.
   `make signoff SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`.
-  On an empty build folder of release 1.1 it took 3 h 5 min to
-  the sign-off step at `THREADS=8`, 80 min for the sign-off command with 15 jobs (the
-  kit's extra DRC decks finish last) and 37 min for the own checks. The release run
-  (`--release`), which leaves those decks out above 10,000 cells, took 40 min with
-  7 jobs beside the own checks (release 1.0: 29 min with 14).
+  On an empty build folder of release 1.3 it took 3 h 8 min to
+  the sign-off step at `THREADS=8`, 69 min for the sign-off command with 15 jobs (the
+  kit's extra DRC decks finish last) and 34 min for the own checks. The release run
+  (`--release`), which leaves those decks out above 10,000 cells, took 39 min with
+  7 jobs beside the own checks. Two sign-off runs at once left 4 GB of the
+  machine's 47 GB free at their DRC, so they are run one after the other.
   `make ir-final` solves the final grid at the workload's power and at 1.25 times it,
   with the activity of sign-off's gate-level run.
   `make clock-spread` lists core_clk's register arrivals on the final database and
@@ -360,10 +367,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
-  Each step's log is kept in `build/ci/`. A clean clone of commit 5ad7d8d passed all
-  seven steps in 13 min 23 s pinned to 7 of the machine's 15 cores (cores 8 to 14,
-  beside the release build), with an empty HOME (the thread count is fixed at 8); the
-  later commits change only records, documents and the generated tap map.
+  Each step's log is kept in `build/ci/`. A clean clone of commit cf6a650 passed all
+  seven steps in 12 min 8 s pinned to 7 of the machine's 15 cores (cores 8 to 14,
+  beside the release's own-check make), with an empty HOME (the thread count is fixed
+  at 8); the later commits change only records and documents.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
@@ -392,39 +399,39 @@ channels, 64 epochs, 8 taps, two lanes, 11 macros), frozen; the bench with its t
 runs, coverage and mutants; the constraints of the three modes, with the bridge's
 crossings and the unread AHB inputs listed for sign-off; the broadcast nets to the
 macros (planned trees, no buf_1 chains, run 6); the planned clock trees, with the
-macro clock leads and the smp_clk skew within the specification's bounds on release
-1.2, and the core_clk register skew too on release 1.1 (there `make check-clock`
-passes in every mode at both corners); on release 1.2, built by one make from an
-empty folder, with the pick check and `scan_en` timed in shift, setup and hold met at
-sign-off in every mode and corner, no slew, load or fanout violation, clock slew at
-the typical corner and port skew within their limits, DRC and LVS clean, static drop
-and current density within their limits at 1.25 times the workload's power, no open
-net in the hand-off parasitics, BIST on the final netlist, and the scan, reset,
-TopMetal2 and floorplan checks on the final layout; the run record `runs/signoff.csv`
-and the release run's SIGNOFF PASS on it; the hand-off
-views, the pin order and tap map, and the integration notes.
+core_clk register skew, the macro clock leads and the smp_clk skew within the
+specification's bounds on release 1.3 (`make check-clock` passes in every mode at
+both corners); on release 1.3, built by one make from an empty folder, with the pick
+check and `scan_en` timed in shift, setup and hold met at sign-off in every mode and
+corner, no slew, load or fanout violation, clock slew at the typical corner and port
+skew within their limits, DRC and LVS clean, static drop and current density within
+their limits at 1.25 times the workload's power, no open net in the hand-off
+parasitics, BIST on the final netlist, and the scan, reset, TopMetal2 and floorplan
+checks on the final layout; the run record `runs/signoff.csv` and the release run's
+SIGNOFF PASS on it, with `signoff/pending` empty; the hand-off views, the pin order and
+tap map, and the integration notes.
 
 Open:
 
-* Release 1.2 is not signed off: it misses the project's core_clk register skew
-  bound, the `check_clock` row of `signoff/pending`: 0.465 ns at the
-  slow corner against 0.40 ns (`make check-clock` fails in func, shift and bist;
-  0.241 ns at the fast corner). The setup ECO's legalization undid the balance
-  buffers of 37 leaf groups (128 registers) with the changes next to repair buffers
-  that found no site. Timing is met with that spread at sign-off. The flow now gives
-  balance buffers sites of their own and balances in the hold ECO too; on a resumed
-  build that gave 0.359 ns (runs/clock_balance_sites.rst), but no release has been
-  built with it.
 * `check-pin-map` compares the committed tap map with one written from the sign-off
   run's IR run, so the first `make signoff` of any changed layout fails it until the
-  map is rewritten and committed (release 1.1's first make did, and release 1.2's
-  make). The flow was not changed for that.
-* Setup was not met on the global routes before detailed routing in release 1.2
-  (-0.101 ns after repair) nor in release 1.1 (-0.319 ns); the setup ECO on the
-  extraction closed it.
-* Release 1.2's worst current density at 1.25 times the workload's power is 64.8%
-  of the limit on a Metal1 `VSS` rail near the north edge, against the bar of 70%
-  (release 1.1: 52.2%); the cause of the rise was not traced.
+  map is rewritten and committed (the first makes of releases 1.1, 1.2 and 1.3 did).
+  The flow was not changed for that.
+* Setup is not met on the global routes before detailed routing (-0.101 ns after
+  repair in releases 1.2 and 1.3, -0.319 ns in release 1.1); the setup ECO on the
+  extraction closes it.
+* Hold at sign-off is +0.014 ns at the fast corner (release 1.2: +0.051 ns), on the
+  scan link from bank 5's `request_addr[1]` to lane 1's shape RAM register
+  `rdata[13]`: met, with less margin than releases 1.1 and 1.2 (+0.042 and
+  +0.051 ns).
+* The worst current density at 1.25 times the workload's power is 65.1% of the limit
+  on a Metal1 `VSS` rail near the north edge, against the bar of 70% (release 1.2:
+  64.8%, release 1.1: 52.2%); the cause of the rise after release 1.1 was not traced.
+* The tree stage's database (`9_cts.odb`) of release 1.3's build differs from release
+  1.2's, built from the same inputs at the same thread count, in one cell's
+  orientation from the detailed placement's mirroring; every later stage through
+  detailed routing came out equal byte for byte. The cause in the placer was not
+  traced, so a stage database is not known to repeat in every build.
 * In release 1.1 the balance adds 1,675 `sg13g2_buf_2` to core_clk (435 at the tree
   stage, 902 on the global routes, 339 in the setup ECO), because one group (lane 0's gate clone 5
   and bank 1's request gate, both below branch `west_1_4`) sets the late bound for
@@ -436,7 +443,7 @@ Open:
   stages now lift the rule first; the cause in the router was not traced.
 * Release 1.0's record kept shift-mode setup at the slow corner only, so the
   comparison in runs/release_1_1.rst has no typical or fast shift figure for it.
-* Sign-off's notes stand: the netlist-to-RTL comparison is not a full proof (781 of
+* Sign-off's notes stand: the netlist-to-RTL comparison is not a full proof (784 of
   31,068 compare points on 20,000 random cycles), equivalence and that comparison
   hold `scan_en` at 0, the crossings check is structural, and power leaves out
   glitches.
