@@ -22,7 +22,7 @@ empty build folder (`runs/signoff.csv`, committed as cf6a650 with `signoff/pendi
 emptied), from `signoff run signoff/trk_engine.toml --release` on that build from a
 clean checkout of cf6a650, and from the project's own checks, first in the same make
 and then in one make of every own check and failure case on the same build with the
-tap map rewritten (runs/release_1_3.rst). The release is the commit that added this section (named below): its
+tap map rewritten (runs/release_1_3.rst). The release is commit b465b06: its
 build inputs are b7911dd's, and the tap map in `doc/generated/` is the release
 layout's.
 
