@@ -367,10 +367,11 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
   the floorplan, TopMetal2 and current-density checks on bad inputs that must fail, and
-  `check-bist-done` with its failure case. Each step's log is kept in `build/ci/`. A clean clone of commit cf6a650 passed all
-  seven steps in 12 min 8 s pinned to 7 of the machine's 15 cores (cores 8 to 14,
-  beside the release's own-check make), with an empty HOME (the thread count is fixed
-  at 8); the later commits change only records and documents.
+  `check-bist-done` with its failure case. Each step's log is kept in `build/ci/`.
+  A clean clone of commit 4c89162 passed all eight steps in 18 min 4 s pinned to 7 of
+  the machine's 15 cores (cores 8 to 14, beside the stages of a `make signoff` on the
+  others), with an empty HOME (the thread count is fixed at 8); the function step took
+  17 min 12 s of it.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
