@@ -145,7 +145,7 @@ early: $(CHECK_ODB)
 # placement, the floorplan check the legalized one, since cells that global placement
 # leaves in a halo are moved out only by detailed placement.
 ci-function:
-	signoff run signoff/trk_engine.toml -j $(THREADS) -D design=$(DESIGN_JSON) --only lock,design,bench,mutants,coverage \
+	signoff run signoff/trk_engine.toml -j $(THREADS) -D design=$(DESIGN_JSON) --only lock,design,bench,mutants,coverage,faults \
 	  --out build/signoff/trk_engine.function
 ci-place: $(OUT)/7_scan_stitch.odb
 ci-early: $(OUT)/7_scan_stitch.odb
@@ -172,8 +172,8 @@ include $(sort $(wildcard make/*.mk))
 # Sign-off of the layout: every check of the signoff command, then the project's own
 # checks and their failure cases. Every step runs, and the target fails if any failed.
 SIGNOFF_FULL := build/signoff/trk_engine
-OWN_CHECKS := check-bist-done check-floorplan check-clock check-scan check-reset-x check-reset-x-rtl check-tm2 check-current ir-final check-pin-map bist-final check-spef-opens
-OWN_SELFTESTS := check-bist-done-fails check-floorplan-fails check-clock-fails checks-fails check-current-fails ir-final-fails check-pin-map-fails check-views-sdc-fails check-views-lef-fails bist-final-stuck clock-inventory-fails check-spef-opens-fails
+OWN_CHECKS := check-floorplan check-clock check-scan check-reset-x check-reset-x-rtl check-tm2 check-current ir-final check-pin-map bist-final check-spef-opens
+OWN_SELFTESTS := check-floorplan-fails check-clock-fails checks-fails check-current-fails ir-final-fails check-pin-map-fails check-views-sdc-fails check-views-lef-fails bist-final-stuck clock-inventory-fails check-spef-opens-fails
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 # The sign-off command runs its checks on every core, since the layout stages are done

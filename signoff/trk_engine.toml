@@ -29,17 +29,11 @@ name = ["core_rst_n", "fab_rst_n", "smp_rst_n"]
 modes = ["func", "bist"]
 input_pct = [0.0, 40.0]
 
-# BIST_DONE across a core reset, which the locked bench does not show
-[[extra_bench]]
-top = "bist_done_reset_tb"
-files = ["tests/bist_done_reset_tb.sv"]
-plusargs = ["+test=bist_done_reset"]
-
+# BIST_DONE across a core reset: the bench's run test=bist reads the registers after one
 [[fault]]
 name = "bist_done_no_reset"
 patch = "tests/cases/bist_done_no_reset.patch"
-command = "make check-bist-done"
-says = "BENCH FAIL BIST_DONE still set after the core reset"
+fails = "bench"
 
 # AHB inputs that the slave reads nowhere (doc/interface.rst, AHB-Lite slave)
 [[allow]]

@@ -1852,7 +1852,12 @@ module trk_tb;
     wait_results_idle();
     expect_final_states(16'h0003);
     expect_iteration_count();
-    expect_status(TABLE_VALID, STATUS_FIELDS & ~BIST_DONE, "STATUS at the end");
+    expect_status(TABLE_VALID | BIST_DONE, STATUS_FIELDS, "STATUS at the end");
+
+    // core reset after the run: BIST_DONE clears with every other register
+    core_reset_pulse();
+    access_after_core_reset("access after a core reset that follows BIST");
+    expect_reset_values("registers after a core reset that follows BIST");
   endtask
 
   // window hazards

@@ -62,6 +62,10 @@ the own-check make with the rewritten tap map.
   one cell's orientation at the same thread count (runs/release_1_3.rst); the ECO
   stages' databases and `final.odb` equal those of the trial in
   runs/clock_balance_sites.rst.
+* Its bench, coverage, mutants and gate simulation ran the bench's run `test=bist`
+  as it was then, ending before the core reset and the register reads after it that
+  the run has now; that build is not kept, so these checks were not run again on
+  release 1.3's netlist with them.
 * Sign-off's own notes: the netlist-to-RTL comparison is not a full proof (784 of
   31,068 compare points, the lanes' `amp_h_7` registers, rest on 20,000 random
   cycles); equivalence and that comparison are made with `scan_en` at 0 only; the
@@ -363,15 +367,11 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
 * The thread count (`THREADS`, 8 unless set) is part of every stage's key, so a stage
   made at another count is made again.
 * The test command is `bash .ci/run`, which runs the landing checks: the generated files
-  against their generators, `signoff run --only lock,design,bench,mutants,coverage`
+  against their generators, `signoff run --only lock,design,bench,mutants,coverage,faults`
   beside the flow through global placement and scan stitching, `signoff run --early`
   on that database, the floorplan and scan check on the legalized global placement,
-  the floorplan, TopMetal2 and current-density checks on bad inputs that must fail, and
-  `check-bist-done` with its failure case. Each step's log is kept in `build/ci/`.
-  A clean clone of commit 4c89162 passed all eight steps in 18 min 4 s pinned to 7 of
-  the machine's 15 cores (cores 8 to 14, beside the stages of a `make signoff` on the
-  others), with an empty HOME (the thread count is fixed at 8); the function step took
-  17 min 12 s of it.
+  and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
+  Each step's log is kept in `build/ci/`.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
@@ -388,7 +388,6 @@ The project's own checks, each with a target that shows it failing on a bad inpu
 | each written SDC stands alone | part of `make views` | `check-views-sdc-fails` |
 | the abstract's pin antenna areas equal the database's | part of `make views` | `check-views-lef-fails` |
 | BIST March on the final netlist | `bist-final` | `bist-final-stuck` |
-| `BIST_DONE` cleared by a core reset after a BIST run (Verilator, RTL) | `check-bist-done` | `check-bist-done-fails` |
 | every net of the hand-off parasitics connected from driver to each load, per corner | `check-spef-opens` | `check-spef-opens-fails` |
 
 No SDC sets `set_max_transition -clock_path`, so there is no clock-pin slew check of
@@ -398,7 +397,9 @@ our own; sign-off measures clock slew itself.
 
 Closed: the specification and reference model; the full RTL at the planned size (16
 channels, 64 epochs, 8 taps, two lanes, 11 macros), frozen; the bench with its twelve
-runs, coverage and mutants, and the extra bench for `BIST_DONE` across a core reset; the constraints of the three modes, with the bridge's
+runs, coverage and mutants, and the fault planted in sign-off's `faults` check
+(`tests/cases/bist_done_no_reset.patch`, a core reset that leaves `BIST_DONE` set,
+which the run `test=bist` fails); the constraints of the three modes, with the bridge's
 crossings and the unread AHB inputs listed for sign-off; the broadcast nets to the
 macros (planned trees, no buf_1 chains, run 6); the planned clock trees, with the
 core_clk register skew, the macro clock leads and the smp_clk skew within the
@@ -415,14 +416,6 @@ tap map, and the integration notes.
 
 Open:
 
-* The locked bench does not read `BIST_DONE` after a core reset that follows a BIST
-  run, so RTL without that reset (`tests/cases/bist_done_no_reset.patch`) passes all
-  twelve of its runs. `tests/bist_done_reset_tb.sv` fails on it, and sign-off runs it
-  in coverage and mutants and plants the patch in its `faults` check, but a release
-  run counts the locked bench alone in coverage and mutants, and the gate simulation
-  does not run the extra bench. That bench accepts either answer to a transfer taken
-  at the fifth `fab_clk` edge after the core release, which doc/interface.rst leaves
-  open, and bounds the BIST run only by twice its documented 5,130 cycles.
 * `check-pin-map` compares the committed tap map with one written from the sign-off
   run's IR run, so the first `make signoff` of any changed layout fails it until the
   map is rewritten and committed (the first makes of releases 1.1, 1.2 and 1.3 did).
