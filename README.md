@@ -372,6 +372,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
   Each step's log is kept in `build/ci/`.
+  A clean clone of commit 147391c passed all seven steps in 29 min 38 s pinned to 7 of
+  the machine's 15 cores (cores 8 to 14, beside the sign-off step of a `make signoff`
+  on all 15), with an empty HOME (the thread count is fixed at 8); the function step
+  took 29 min 31 s of it, its `faults` check 508 s.
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
