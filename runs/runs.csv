@@ -92,3 +92,4 @@ signoff_release12,signoff record make of ff95c62 (release 1.2; SIGNOFF PASS; che
 eco_setup_balance_sites,eco_setup (balance buffers sited alone; by hand from the pick check build's 11_route_detail; flow extraction),0.197,0.000,0.014,,0,
 eco_hold_balance_sites,eco_hold (balance in the hold ECO too; same trial; flow extraction; core_clk skew 0.359 ns),0.207,0.000,0.022,,0,
 signoff_release13,signoff record make of b7911dd (release 1.3; SIGNOFF PASS; check-pin-map failed in it and passed in the own-check make),0.346,,0.014,,0,1824118
+signoff_release14_first,signoff record step of a make at 147391c on stages built from empty at 4c89162 (SIGNOFF PASS; build lost before its own checks and release run ended),0.346,,0.014,,0,1824118

@@ -372,10 +372,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
   on that database, the floorplan and scan check on the legalized global placement,
   and the floorplan, TopMetal2 and current-density checks on bad inputs that must fail.
   Each step's log is kept in `build/ci/`.
-  A clean clone of commit 147391c passed all seven steps in 29 min 38 s pinned to 7 of
-  the machine's 15 cores (cores 8 to 14, beside the sign-off step of a `make signoff`
-  on all 15), with an empty HOME (the thread count is fixed at 8); the function step
-  took 29 min 31 s of it, its `faults` check 508 s.
+  A clean clone of commit d2883a7 passed all seven steps in 22 min 55 s pinned to 7 of
+  the machine's 15 cores (cores 8 to 14, beside the stages of a `make signoff` on
+  cores 0 to 7), with an empty HOME (the thread count is fixed at 8); the function step
+  took 22 min 51 s of it, its `faults` check 393 s (runs/release_1_4.rst).
 
 The project's own checks, each with a target that shows it failing on a bad input:
 
@@ -420,6 +420,11 @@ tap map, and the integration notes.
 
 Open:
 
+* The bench's run `test=bist` with the core reset and the register reads after it has
+  not been through a release. A record run with it gave SIGNOFF PASS, with release
+  1.3's figures, on a build that was lost before its release run and own checks
+  finished; a second build has its stages made and no sign-off step run
+  (runs/release_1_4.rst). Release 1.3 is the last release.
 * `check-pin-map` compares the committed tap map with one written from the sign-off
   run's IR run, so the first `make signoff` of any changed layout fails it until the
   map is rewritten and committed (the first makes of releases 1.1, 1.2 and 1.3 did).
